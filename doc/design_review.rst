@@ -1,0 +1,115 @@
+Design review
+=============
+
+The plan was reviewed before any design work, by working concrete cases through it
+against the requirements alone. Each finding below is a case that the first plan got
+wrong, with the fix that the plan and the specification took and the test or run that
+covers it.
+Bench runs are named by their plusargs (``+test=NAME``) in the top-level testbench
+``wred_tb``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Events E1 to E6 are accepted on pipe 0, then a counter read of partition 0. A read
+       that takes no pipeline slot answers before E1 to E6, misses their drops, and a
+       register write that takes no slot changes their commits.
+     - high
+     - Every configuration operation takes a pipeline slot (the packet's slot plus one on
+       the target pipe), and its response takes that slot's place in pipe 0's decision
+       stream.
+     - bench ``config_order``: counter read and register write right behind a burst on
+       pipe 0, order and values checked against the model
+   * - R2
+     - A profile write to subscriber 40 in slot s and an enqueue for subscriber 40 in slot
+       s + 2: the enqueue read the old word, commits it after the write, and the write is
+       lost.
+     - high
+     - Configuration operations carry their level and entry through the hazard tags, and
+       read or merge at P8 on the forwarded word.
+     - bench ``config_state``: state writes and reads at distances 1 to 10 from events on
+       the same entry, at each level
+   * - R3
+     - Ready stays 1 in the first reset cycle and accepts a lost event. After release the
+       top accepts events that arrive mid-sweep and leaks credits. A one-cycle reset pulse
+       lets pre-reset decisions into the fresh FIFOs.
+     - high
+     - Ready is cleared from the first reset register. The top's edge logic stays in reset
+       until every partition has been in reset for its pipeline depth. ``intake_hold``
+       resets to 1 on both sides of the partition boundary.
+     - bench ``reset``: one-cycle and long resets in mid-traffic, an event offered in the
+       first ready cycle, full-rate traffic after four resets
+   * - R4
+     - A registered ``scan_enable`` is itself in a chain, follows the shifted pattern and
+       corrupts every load.
+     - high
+     - ``scan_enable`` and ``test_mode`` are buffered nets, never registered.
+     - scan shift simulation through every chain of both netlists (``make scan-sim``)
+   * - R5
+     - Event A on port 3 and event B on port 3 two slots later: B's state is selected
+       before the flops hold A's commit, so A's length is lost at the port level.
+     - high
+     - All three levels take distances 2 to 9 from the commit history. The port flops
+       serve only older commits.
+     - bench ``hazard``: back-to-back events on one port at distances 1 to 10 with the
+       VLAN group and subscriber held apart
+   * - R6
+     - The commit loop is about 850 ps in RVT at SS. Fan-out to eight banks and the SRAM
+       setup bring it to about 1,020 ps against 970 ps.
+     - medium
+     - Banks are written from a P9 write-back register (reads at P1, writes at P10,
+       visibility ten slots, history nine). The loop is built in LVT and SLVT.
+     - placed timing at SS of the partition, with the loop's worst path in the run record
+   * - R7
+     - With a 16-entry decision FIFO and 18 cycles of latency, 19 credits are needed and
+       the pipe runs 16 events in 19 cycles (84%).
+     - medium
+     - The FIFO has 20 entries, the bound plus two.
+     - bench ``workload`` (``events_per_kcycle`` of 1,000 on every pipe) and ``stall``
+   * - R8
+     - A configuration operation to a busy far partition answers in 20 cycles, because the
+       ``intake_hold`` round trip to the top takes six cycles before the bubble starts.
+     - medium
+     - The decoder drops the target pipe's ready itself in the cycle after the packet.
+       The response is at the pins by t + 16.
+     - bench ``config_order``: reads of partition 7 while pipe 7 runs at full rate, with
+       the response latency measured
+   * - R9
+     - Occupancy 0x0FFFF: the low read returns 0xFFFF, an enqueue commits, the high read
+       returns 1, and software sees 0x1FFFF.
+     - medium
+     - Reading the low part holds the whole word or counter, and the other parts come from
+       the holding register.
+     - bench ``config_state``: split reads across a carry with events between them
+   * - R10
+     - In the final revision, an entry empties with stamp S and is enqueued 1,030
+       intervals later: the design computes 6 halvings, the requirement 15.
+     - medium
+     - The final revision's plan is reviewed again before its RTL and decides the refresh.
+     - final revision's bench: idle times of 14, 15, 1,023, 1,024 and 1,030 intervals
+       (not written yet)
+   * - R11
+     - A seed of zero keeps every draw at 0, so every enqueue above the minimum is dropped.
+     - medium
+     - The draw registers reset to nonzero values, and a zero seed is replaced by the
+       reset value.
+     - bench ``curves``: seed write of zero, then draws checked against the model
+
+Found sound
+-----------
+
+The review recomputed these and found them sound: the latency of 13 cycles on every pipe, the
+8-bit curve address and the 96 SRAMs, that the average update can neither overflow nor go
+negative, the macro area (3,318 um2, 21% of the partition) and the two bank columns of
+134 um, partition utilization near 43% and 45% after the final revision's growth, the
+top outline of about 432 by 358 um (1.21:1) with 158 south-edge pins under each column,
+unbuffered M7 crossings of the south row at about 60 ps, port budgets of 570 ps in and
+520 ps out with registers at the pins, and a static drop under one bank of about 6 mV
+against 10.5 mV.

@@ -1,0 +1,628 @@
+Campbell-WRED interface
+=======================
+
+Campbell-WRED decides, for every enqueue and dequeue of the traffic manager, whether a
+packet is admitted. The queue manager sends each event of pipe N on that pipe's event
+stream and gets one decision back, in order, on the pipe's decision stream. Every event
+names a subscriber, a VLAN group and a port. The block keeps an occupancy and an average
+occupancy for each of them and applies a weighted-RED curve at each level. This page gives
+everything that can be seen at the pins and in the registers. It is written so that a
+testbench and a reference model can be built from it alone.
+
+Terms
+-----
+
+A *cycle* is one period of ``clk``. Everything is sampled at the rising edge of ``clk``.
+A *transfer* on a stream happens at an edge where its valid and ready are both high.
+An event is *accepted* at the edge of its transfer, and that edge number is its *slot* on
+its pipe. The design has one functional clock domain (``core_clk``); ``scan_clk`` drives
+the registers only in scan shift mode.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - edge
+     - meaning
+   * - ``pipeN_event_valid``
+     - in
+     - 1
+     - south
+     - event offered on pipe N (N is 0 to 7)
+   * - ``pipeN_event_data``
+     - in
+     - 56
+     - south
+     - event or configuration packet
+   * - ``pipeN_event_ready``
+     - out
+     - 1
+     - south
+     - the pipe accepts an event at the next edge
+   * - ``pipeN_decision_valid``
+     - out
+     - 1
+     - south
+     - decision or configuration response available
+   * - ``pipeN_decision_data``
+     - out
+     - 19
+     - south
+     - decision or configuration response
+   * - ``pipeN_decision_ready``
+     - in
+     - 1
+     - south
+     - the queue manager takes the decision at the next edge
+   * - ``clk``
+     - in
+     - 1
+     - west
+     - core clock, 1.0 GHz
+   * - ``scan_clk``
+     - in
+     - 1
+     - west
+     - scan shift clock, 100 MHz, used when ``test_mode`` is 1
+   * - ``rst_n``
+     - in
+     - 1
+     - west
+     - synchronous reset, active low
+   * - ``test_mode``
+     - in
+     - 1
+     - west
+     - selects ``scan_clk`` for every register; 0 in functional use
+   * - ``scan_enable``
+     - in
+     - 1
+     - west
+     - scan shift enable; 0 in functional use
+   * - ``scan_in``
+     - in
+     - 8
+     - west
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - west
+     - scan chain outputs
+
+Pin list
+~~~~~~~~
+
+All sixteen streams sit on the south edge, pipe 0 at the west end and pipe 7 at the east
+end. Each pipe's 79 pins are contiguous and run from west to east in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - position in the pipe
+     - pin
+   * - 0
+     - ``pipeN_event_valid``
+   * - 1 to 56
+     - ``pipeN_event_data[55]`` down to ``pipeN_event_data[0]``
+   * - 57
+     - ``pipeN_event_ready``
+   * - 58
+     - ``pipeN_decision_valid``
+   * - 59 to 77
+     - ``pipeN_decision_data[18]`` down to ``pipeN_decision_data[0]``
+   * - 78
+     - ``pipeN_decision_ready``
+
+The west edge carries, from south to north, ``rst_n``, ``test_mode``, ``scan_enable``,
+``scan_in[0]`` to ``scan_in[7]``, ``clk``, ``scan_clk`` and ``scan_out[0]`` to
+``scan_out[7]``.
+
+Streams
+-------
+
+Both streams use valid and ready. The design does not require ``event_valid`` to stay
+high until the event is accepted, and it never takes back a decision: once
+``decision_valid`` is high, it and ``decision_data`` hold until a transfer.
+Every accepted event gets exactly one decision on its own pipe, and decisions leave each
+pipe in the order in which its events were accepted. A configuration packet gets exactly
+one response, on pipe 0, in the place described under `Configuration`_.
+
+Event
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - [55:54]
+     - kind
+     - 0 dequeue, 1 enqueue, 2 configuration, 3 reserved
+   * - [53:52]
+     - color
+     - selects the curve at every level (0 to 3, all valid)
+   * - [51:41]
+     - subscriber
+     - 0 to ``SUBSCRIBERS`` - 1 (1,024 in this build)
+   * - [40:34]
+     - VLAN group
+     - 0 to 127
+   * - [33:30]
+     - port
+     - 0 to 15
+   * - [29:16]
+     - length
+     - packet length in bytes
+   * - [15:0]
+     - tag
+     - returned in the decision
+
+The length counts in *units* of 64 bytes, rounded up: ``units = (length + 63) / 64``,
+from 0 to 256.
+
+Decision
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - [18:3]
+     - tag or read data
+     - the event's tag, or a configuration response's read data
+   * - [2]
+     - drop
+     - 1 for a dropped enqueue, an event with an error, or a configuration error
+   * - [1:0]
+     - level
+     - the level that dropped the enqueue: 0 none, 1 subscriber, 2 VLAN group, 3 port
+
+A dequeue is never dropped and gets drop 0 and level 0. An event with an error gets
+drop 1 and level 0.
+
+Levels and state
+----------------
+
+Each partition keeps state for its own pipe. An entry of any level holds an occupancy
+and an average occupancy, both in units, and a profile that selects its curves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - entries
+     - occupancy
+     - average
+     - profile
+   * - subscriber (1)
+     - ``SUBSCRIBERS``
+     - 20 bits
+     - 28 bits, 8 of them fraction
+     - 6 bits
+   * - VLAN group (2)
+     - 128
+     - 20 bits
+     - 28 bits, 8 of them fraction
+     - 6 bits
+   * - port (3)
+     - 16
+     - 20 bits
+     - 28 bits, 8 of them fraction
+     - 4 bits
+
+Subscriber and VLAN group entries are held as a 64-bit word: occupancy [19:0], average
+[47:20], profile [53:48] and 10 spare bits [63:54], which read as zero in this revision.
+
+Curves
+~~~~~~
+
+Each level has a table of curves addressed by ``{profile, color}``: 256 curves for
+subscribers, 256 for VLAN groups and 64 for ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - word
+     - maximum
+     - minimum
+     - slope
+     - scaled average ``a``
+   * - subscriber, VLAN group
+     - 32 bits
+     - [31:20]
+     - [19:8]
+     - [7:0]
+     - average[27:16], in units of 16 KiB
+   * - port
+     - 28 bits
+     - [27:18]
+     - [17:8]
+     - [7:0]
+     - average[27:18], in units of 64 KiB
+
+Enqueues
+--------
+
+An enqueue is judged at each level with that level's curve for the event's color:
+
+1. If ``a`` is below the minimum, the level accepts.
+2. Otherwise, if ``a`` is above the maximum, the level makes a *forced drop*.
+3. Otherwise, if ``(a - minimum) * slope`` is greater than the level's 16-bit draw, the
+   level makes a *random drop*.
+4. Otherwise the level accepts.
+
+The worst verdict wins, with a forced drop worse than a random drop. When two levels give
+the same worst verdict, the higher level number is reported (port over VLAN group over
+subscriber). The enqueue is accepted when every level accepts.
+
+Each level has a 16-bit linear feedback shift register. The draw of an enqueue at a level
+is the register's value, and every enqueue without an error then advances all three
+registers by one step, whatever the decision. One step is
+``next = {r[0] ^ r[2] ^ r[3] ^ r[5], r[15:1]}``, which runs through all 65,535 nonzero
+values. The registers reset to 0xACE1 (subscriber), 0x5EED (VLAN group) and 0xC0DE (port).
+
+Commits
+-------
+
+Every event without an error commits at all three levels in its slot order. The commit
+of an enqueue with weight shift ``w`` of its level, occupancy ``occ`` and average ``avg``
+is::
+
+    avg' = avg + ((occ << 8) >> w) - (avg >> w)
+    occ' = occ + units   (accepted enqueues only)
+
+Both shifts truncate. Because ``occ << 8`` and ``avg`` are both below 2^28, the new
+average always fits in 28 bits. Every enqueue moves the average, including a dropped
+one. An accepted enqueue whose occupancy would pass 0xFFFFF leaves it at 0xFFFFF.
+
+A dequeue leaves the average alone and subtracts its units from the occupancy at every
+level, stopping at zero. An event whose occupancy would have gone below zero or past
+0xFFFFF at any level counts once in the clamp counter. Landing exactly on zero or on
+0xFFFFF is not a clamp.
+
+Which state an event sees
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commits are exact and in order. The commit of the event in slot ``s`` starts from the
+state left by every commit in slots before ``s``, so no length is ever lost or counted
+twice, however close together the events on one entry are.
+
+Decisions use the averages and profiles as committed when they were read. The decision of
+the event in slot ``s`` sees the commits of slots ``s - 10`` and older, and none of slots
+``s - 9`` to ``s - 1``. This holds at all three levels, and for configuration writes to
+state as well as for events. For example, with an enqueue for subscriber 40 in slot 100
+and another in slot 109, the second decision uses the average from before the first
+enqueue, and the second commit starts from the first one's result. An enqueue in slot 110
+sees the first one's average.
+
+The curve tables, weight shifts and draws have no such delay: an event sees every
+configuration write in an earlier slot of its pipe.
+
+Errors
+~~~~~~
+
+An event is rejected with drop 1 and level 0, with no commit, no draw and no counter
+change other than the error counter, when:
+
+- its kind is 3, or
+- its kind is 2 on pipes 1 to 7, or
+- its subscriber is ``SUBSCRIBERS`` or more.
+
+Rejected events still take their slot and keep the stream's order.
+
+Configuration
+-------------
+
+A configuration packet is an event of kind 2 on pipe 0. It is taken out of pipe 0's
+stream and sent to the partition that it names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [55:54]
+     - kind, 2
+   * - [53]
+     - write (1) or read (0)
+   * - [52:50]
+     - partition, 0 to 7
+   * - [49:32]
+     - address
+   * - [31:0]
+     - write data
+
+Ordering
+~~~~~~~~
+
+A packet accepted on pipe 0 in slot ``n`` acts on partition ``p`` exactly as an event
+accepted on pipe ``p`` in slot ``n + 1`` would. Pipe ``p``'s ready is low in the cycle
+before edge ``n + 1``, so no event of pipe ``p`` takes that slot. The response takes the
+place in pipe 0's decision stream that an event of pipe 0 accepted in slot ``n + 1`` would
+take, behind the decision of every pipe-0 event accepted before the packet.
+``pipe0_event_ready`` is low from edge ``n`` until the response has taken that place, so
+only one packet is outstanding at a time. The response is at the pins within 16 cycles of
+the packet's acceptance when ``pipe0_decision_ready`` is high.
+
+Response
+~~~~~~~~
+
+A response has the read data in [18:3] (zero for a write and for an error), 1 in [2] for
+an error and zero in [1:0]. An operation with an error changes nothing. An error is reported for an
+undecoded address, an entry out of range, a write to a read-only field and any access with
+target 3.
+
+Address map
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address bits
+     - meaning
+   * - [17:16]
+     - target: 0 registers, 1 state, 2 curves, 3 none (error)
+   * - [15:14]
+     - level for state and curves: 1 subscriber, 2 VLAN group, 3 port (0 is an error)
+   * - [13:3]
+     - state entry
+   * - [2:0]
+     - state field
+   * - [8]
+     - curve half: 0 low, 1 high
+   * - [7:0]
+     - curve index ``{profile, color}``, or register number
+
+Bits that a target does not name are ignored. A state entry must be below the level's
+entry count and a port curve index below 64.
+
+Wide values are read 16 bits at a time. Reading the low part of a value copies the whole
+value into one holding register of the partition, and reading a high part returns that
+register, so the parts always come from one moment even when events commit between the
+reads. The holding register is shared by state, curves and counters, so a high part is
+defined only when the last low part read was of the same value. It resets to zero.
+
+State fields
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - read
+     - write
+   * - 0
+     - occupancy[15:0], and holds the whole entry
+     - occupancy = write data[19:0]
+   * - 1
+     - held occupancy[19:16]
+     - error
+   * - 2
+     - average[15:0], and holds the whole entry
+     - average = write data[27:0]
+   * - 3
+     - held average[27:16]
+     - error
+   * - 4
+     - profile
+     - profile = write data[5:0] (port: [3:0])
+   * - 5
+     - spare bits (zero in this revision, at every level)
+     - error
+   * - 6, 7
+     - error
+     - error
+
+State reads and writes are exact: they act on the state left by every commit in earlier
+slots, and every later commit starts from what a write left. Events within nine slots
+after a write still decide on the state as it was read, by the rule above.
+
+Curve words
+~~~~~~~~~~~
+
+A curve write stores write data[31:0] (port: [27:0]) at the index, whatever the half bit.
+A read of half 0 returns word[15:0] and holds the whole word. A read of half 1 returns the
+held word's [31:16].
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - number
+     - name
+     - access
+     - reset
+     - meaning
+   * - 0x01
+     - weights
+     - read, write
+     - 0
+     - weight shift ``w`` of subscribers [3:0], VLAN groups [7:4] and ports [11:8]
+   * - 0x02
+     - subscriber draw
+     - read, write
+     - 0xACE1
+     - read: the register's value; write: seed
+   * - 0x03
+     - VLAN group draw
+     - read, write
+     - 0x5EED
+     - as above
+   * - 0x04
+     - port draw
+     - read, write
+     - 0xC0DE
+     - as above
+   * - 0x10 + 2k
+     - counter k, low
+     - read, write
+     - 0
+     - read: bits [15:0], and holds the whole counter; write: clears the counter
+   * - 0x11 + 2k
+     - counter k, high
+     - read
+     - 0
+     - held bits [31:16]
+
+A seed of zero is replaced by the register's reset value, because the register would
+stay at zero. Every other register number is an error.
+
+Counters are 32 bits wide and wrap. An event is counted in the slot order, so a read in
+slot ``s`` counts every event and operation in slots before ``s``. A clear leaves the
+counter at zero, and the clearing operation itself is not counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - k
+     - counts
+   * - 0
+     - accepted enqueues
+   * - 1, 2, 3
+     - dropped enqueues by the reported level: subscriber, VLAN group, port
+   * - 4 to 7
+     - dropped enqueues by color 0 to 3
+   * - 8
+     - dequeues
+   * - 9
+     - clamps
+   * - 10
+     - events with an error
+   * - 11
+     - configuration operations without an error
+
+Latency and flow control
+------------------------
+
+An event accepted at edge ``t`` has its decision valid at the pins after edge
+``t + 13`` when the decision FIFO is empty and ``decision_ready`` is high. The
+requirement bounds it at 18 cycles. Each pipe has a 20-entry decision FIFO. The design
+lowers ``event_ready`` before the decisions in flight could overflow it, so a stalled
+``decision_ready`` loses no decision and only slows the pipe. With ``decision_ready``
+held high, every pipe accepts one event in every cycle, including back-to-back events on
+one entry, except the cycles taken by configuration.
+
+Reset
+-----
+
+``rst_n`` is sampled at every rising edge of ``clk``. The domain enters reset at the first
+edge that samples it low. From the cycle after that edge, every ``event_ready`` and every
+``decision_valid`` is low. Events accepted at or before that edge whose decisions had not
+been taken are lost, as is an outstanding configuration response. A single low sample is
+a full reset.
+
+After ``rst_n`` returns high, each partition writes default values into all its memories:
+zero state and curves that never drop (maximum and minimum all ones, slope zero). This
+takes about 300 cycles, during which every ``event_ready`` stays low. Registers, counters
+and draws take their reset values. No port accepts a transfer while the logic behind it is
+in reset or sweeping. The first event offered when ``event_ready`` rises is accepted
+normally.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - events on one entry, 1 to 9 slots apart
+     - commits in slot order from exact state; the later decision uses the state from
+       before the earlier event
+   * - events on one entry, 10 or more slots apart
+     - the later event sees the earlier commit in both decision and commit
+   * - configuration state write and events on the entry
+     - ordered by slot (the packet's slot plus one) like an event
+   * - configuration state read and events on the entry
+     - returns the state after every earlier slot's commit
+   * - curve write and events using the curve
+     - events in later slots use the new curve, earlier ones the old
+   * - counter read or clear and counted events
+     - events in earlier slots are counted before the read or clear
+   * - weight or seed write and enqueues
+     - enqueues in later slots use the new value
+   * - two configuration packets
+     - never outstanding together, since pipe 0 is not ready
+   * - ``decision_ready`` low and events
+     - ``event_ready`` falls before the FIFO could overflow; no decision is lost
+   * - reset and traffic
+     - see `Reset`_
+
+Scan and test
+-------------
+
+``test_mode`` selects ``scan_clk`` for all registers of the block and must be 0 in
+functional use. With ``scan_enable`` high, each of the eight chains shifts from
+``scan_in[c]`` to ``scan_out[c]``. Chain ``c`` runs through the four chains of partition
+``c`` and then through a share of the top's own registers. Every register is a scan
+register, and every clock gate is open while ``scan_enable`` is high. The chain lengths
+and their order are written with the netlist.
+
+Partition interface
+-------------------
+
+The partition ``wred_partition`` is hardened once and placed eight times. Its ports are
+registered inside on both sides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock, or the scan clock in shift mode
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset from the top's reset pipeline
+   * - ``scan_enable``
+     - in
+     - 1
+     - scan shift enable, a buffered net, never registered
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4, 4
+     - the partition's four scan chains
+   * - ``event_valid``, ``event_data``
+     - in
+     - 1, 56
+     - events of the partition's pipe, one per cycle at most
+   * - ``intake_hold``
+     - out
+     - 1
+     - 1 while the partition is in reset or sweeping
+   * - ``decision_valid``, ``decision_data``
+     - out
+     - 1, 19
+     - decisions, 9 cycles after the event at ``event_valid``
+   * - ``config_request_valid``, ``config_request_data``
+     - in
+     - 1, 51
+     - configuration operation: write [50], address [49:32], write data [31:0]
+   * - ``config_response_valid``, ``config_response_data``
+     - out
+     - 1, 17
+     - response: read data [16:1], error [0]
+
+The top sends a configuration operation in the same cycle as the empty slot that it made
+on the partition's ``event_valid``, and the partition puts the operation into that slot.
+Its response leaves on ``config_response_valid`` in the cycle in which that slot's
+decision would have left on ``decision_valid``. ``intake_hold`` is 1 out of reset and
+falls when the sweep is done. A partition with ``intake_hold`` high ignores
+``event_valid`` and ``config_request_valid``.

@@ -1,0 +1,236 @@
+Campbell-WRED plan
+=================
+
+Campbell-WRED is the admission block of the traffic manager. For every enqueue it decides
+whether the packet is admitted, by weighted RED at three levels (subscriber, VLAN group and
+port), and for every enqueue and dequeue it keeps each level's occupancy and averaged
+occupancy. The block serves eight 200 Gb/s pipes at 1.0 GHz, one event per cycle on each.
+What is seen at the pins and in the registers is specified in the interface document
+(Campbell-WRED interface). This page is the implementation plan: levels, pipeline,
+memories, clocks, floorplan, power and the budgets behind them.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - contents
+     - planned size
+   * - partition
+     - ``wred_partition``
+     - one pipe's intake, three level engines, merge, configuration endpoint, 12 SRAMs
+     - 25,000 cells
+   * - top
+     - ``wred_top``
+     - eight partitions ``u_partition_0`` to ``u_partition_7``, edge pipelines, decision
+       FIFOs, configuration packet decoder, reset pipeline, clock mux
+     - 12,000 cells of its own
+
+The partition is hardened once and placed eight times. Its RTL has one parameter,
+``SUBSCRIBERS`` (1,024; 512 to 2,048 are accepted), and the subscriber banks follow from it
+as ``SUBSCRIBERS / 128``. With 1,024 subscribers each partition has 8 subscriber banks, one
+VLAN group bank and three curve memories, 96 SRAMs in all.
+
+Partition pipeline
+------------------
+
+Stages count from the partition's input register, and one event or configuration
+operation enters in every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - P0
+     - input register
+   * - P1
+     - decode, range check, hazard tags; the state banks sample the read address and the
+       port state is taken from its flops
+   * - P2
+     - state read data registered after the 8:1 bank mux
+   * - P3
+     - curve memories sample ``{profile, color}``
+   * - P4
+     - curve word registered; scaled average less minimum; compare with maximum
+   * - P5, P6
+     - product ``(a - minimum) * slope`` in two stages, compare with the draw, verdict
+   * - P7
+     - merge of the three verdicts, replicated to the engines, counters and output; the
+       forwarding source is selected for distances 2 to 9
+   * - P8
+     - commit, the one-cycle loop; decision output register
+   * - P9
+     - write-back register, one copy per bank column
+   * - P10
+     - banks and port flops take the write
+
+Hazards
+~~~~~~~
+
+Every level is read at P1 and written at P10. A read sees a write only if the write came
+at an earlier edge, so the read of slot ``s`` holds the commits of slots ``s - 10`` and
+older. The intake compares each slot's subscriber, VLAN group and port with those of the
+nine slots before it and tags the distance to the youngest match. At P8 the commit takes
+its starting state from the previous cycle's commit at distance 1 (the only select inside
+the loop), from a history of the last nine commits at distances 2 to 9 (selected at P7),
+and from the read otherwise. The port level uses the same history, since its flops load
+too late for distances 2 and 3. Decisions use the state as read, which is the visibility
+rule of the interface. A configuration operation carries its level and entry and takes
+part in the tags like an event, so state writes merge at P8 on the forwarded word.
+
+Commit loop
+~~~~~~~~~~~
+
+The loop is the 2:1 select, the weight shift, a carry-save step of
+``avg + (occ << 8 >> w) - (avg >> w)``, the 28-bit add and the select that merges a
+configuration write. Everything else that the commit needs (units, the kind of commit, the
+shift amount, the write data) is registered at P7. The kit's SS tables give about 850 ps for
+the loop in RVT against the 970 ps left after uncertainty, so the loop is built from LVT
+and SLVT cells, and the banks are written from the P9 register rather than from the loop.
+
+After reset the partition writes default state into its banks (128 cycles) and default
+curves into its curve memories (256 cycles) and holds ``intake_hold`` high until done.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - count
+     - macro
+     - wrapper
+     - size (um)
+   * - subscriber state
+     - 8
+     - ``fakeregfile_128x64``
+     - ``state_ram``
+     - 8.36 x 33.60
+   * - VLAN group state
+     - 1
+     - ``fakeregfile_128x64``
+     - ``state_ram``
+     - 8.36 x 33.60
+   * - subscriber and VLAN group curves
+     - 2
+     - ``fakeram7_256x32``
+     - ``curve_ram``
+     - 8.36 x 42.00
+   * - port curves
+     - 1
+     - ``fakeram7_64x28``
+     - ``curve_ram``
+     - 14.63 x 6.00
+
+The kit ships no usable simulation model for these macros, so the project has its own in
+``macros/``. A read and a write of one address at the same edge return the old word. The
+macros have only a typical timing view, so their delays carry a 10% derate. Their pins are
+all on the left edge, on M4.
+
+Top
+---
+
+Each pipe has a pin register and a channel register on the way in, and a channel register
+and the decision FIFO's output register on the way out. With the partition's nine cycles,
+an event accepted at edge ``t`` gives its decision at the pins after edge ``t + 13``, five
+cycles inside the 18-cycle bound.
+
+Each pipe's decision FIFO has 20 entries, the bound plus two. ``pipeN_event_ready`` is a
+register computed from the FIFO's free entries less the events in flight, from reset, from
+the partition's ``intake_hold`` and from the configuration decoder, so the pipe runs at full
+rate even if the latency grows to the bound.
+
+The configuration decoder takes kind-2 events out of pipe 0, drops the target pipe's ready
+for the next cycle and sends the operation on the configuration bus so that it reaches the
+partition with that empty slot. The response joins pipe 0's decisions in the place of that
+slot, behind every earlier pipe-0 decision.
+
+``rst_n`` is registered at the west edge and reaches every partition through a pipeline of
+fixed depth. Every ready is cleared from the first reset register. The top's own edge logic
+stays in reset until every partition has been in reset for the depth of its pipeline, so
+no decision from before a reset reaches a FIFO after it.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - used in
+   * - ``core_clk``
+     - 1.000 ns
+     - port ``clk``
+     - ``func``
+   * - ``scan_clk``
+     - 10.000 ns
+     - port ``scan_clk`` at the top, port ``clk`` at the partition
+     - ``shift``
+
+``clk`` and ``scan_clk`` meet in one clock mux wrapper at the west edge, selected by
+``test_mode``. The partition sees only the muxed clock. Uncertainty is 30 ps for setup and
+10 ps for hold in both modes. Setup is timed at SS (0.63 V, 100 C) and hold at FF, with 5%
+derates early and late on cells and nets and 10% on the SRAMs. Power is taken at TT.
+
+The top's tree runs along the middle channel and up and down the vertical channels to each
+partition's ``clk`` pin, at the middle of its west edge, so that both rows see the same
+distance. SRAM clock pins join the register tree.
+
+Scan
+----
+
+Every register is a scan register (the kit's SDFH flops, which have no asynchronous reset,
+so the design has none). Each partition has four chains. Top chain ``c`` runs through
+partition ``c``'s four chains and then through a share of the top's own registers.
+``scan_enable`` and ``test_mode`` are buffered nets from the pins and are never registered,
+because a registered scan enable would follow the shifted data. Clock gates are the kit's
+ICG cells, behind the ``clock_gate`` wrapper, with SE on ``scan_enable``.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The twelve macros take 3,318 um2 (nine banks of 281 um2, two curve memories of 351 um2 and
+one of 88 um2). With the partition's standard cells at the planned size, a starting
+utilization of 44% gives an outline of about 93 by 167 um (1.8:1), routed on M1 to M6 with
+its power pins on M6. The final revision adds about 8% of cell area, which stays below 48%.
+
+Four subscriber banks stand in a column along each long edge with their pins facing the
+core, so the west column is mirrored. Each column is 4 x 33.6 = 134 um tall. The VLAN group
+bank and the three curve memories sit at the north end between the columns. Intake, merge
+and the output register are at the south end by the pins. Stream, configuration, reset and
+scan pins are on the south edge and the clock is at the middle of the west edge.
+
+Top
+~~~
+
+The top has four columns and two rows of partitions, all in R0, with 12 um channels:
+4 x 93 + 5 x 12 = 432 um wide and 2 x 167 + 2 x 12 = 358 um tall (1.21:1). Pipe ``2c`` is
+in the south row and pipe ``2c + 1`` in the north row of column ``c``, so each pipe's pins lie
+below its own column (158 pins in 93 um). The north row's buses cross the south row on M7 or
+in the vertical channels, with their channel register in the middle channel. Edge pipelines,
+FIFOs and the decoder sit in the 12 um strip along the south edge.
+
+Power
+-----
+
+The partition's grid ends in M6 straps, which the top joins from M7 straps. The static
+IR-drop budget of 3% per rail is shared out as 1.5% to each level, because their drops add.
+SRAM power is taken as 3.5, 2.5 and 1.5 mW for the 128x64, 256x32 and 64x28 macros.
+
+Budgets
+-------
+
+Top ports have 400 ps of input delay and 450 ps of output delay, with a register at every
+pin, which leaves 1000 - 400 - 30 = 570 ps for an input and 1000 - 450 - 30 = 520 ps for an
+output. Both rows of partitions have the same number of registers between them and the
+pins. SLVT cells are held to 35% of each level's cells.
