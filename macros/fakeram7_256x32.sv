@@ -1,0 +1,25 @@
+// Simulation model of the kit's 256x32 single-port RAM, in which a write returns the old word and rd_out holds between accesses
+module fakeram7_256x32 (
+    input  logic        clk,
+    input  logic        ce_in,
+    input  logic        we_in,
+    input  logic [7:0]  addr_in,
+    input  logic [31:0] wd_in,
+    output logic [31:0] rd_out
+);
+
+    logic [31:0] memory [0:255];
+
+    always @(posedge clk) begin
+        if (ce_in) begin
+            rd_out <= memory[addr_in];
+        end
+    end
+
+    always @(posedge clk) begin
+        if (ce_in && we_in) begin
+            memory[addr_in] <= wd_in;
+        end
+    end
+
+endmodule

@@ -1,0 +1,28 @@
+// Simulation model of the kit's 128x64 register file, in which a read on the edge of a write gets the old word
+module fakeregfile_128x64 (
+    input  logic        rclk,
+    input  logic        ren_in,
+    input  logic [6:0]  raddr_in,
+    output logic [63:0] rdata_out,
+    input  logic        wclk,
+    input  logic        wen_in,
+    input  logic [6:0]  waddr_in,
+    input  logic [63:0] wdata_in,
+    input  logic [63:0] wmask_in
+);
+
+    logic [63:0] memory [0:127];
+
+    always @(posedge wclk) begin
+        if (wen_in) begin
+            memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+        end
+    end
+
+    always @(posedge rclk) begin
+        if (ren_in) begin
+            rdata_out <= memory[raddr_in];
+        end
+    end
+
+endmodule

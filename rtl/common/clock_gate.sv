@@ -1,0 +1,16 @@
+// Integrated clock gate from the kit, held open while scan_enable is high
+module clock_gate (
+    input  logic clk,
+    input  logic enable,
+    input  logic scan_enable,
+    output logic gated_clk
+);
+
+    ICGx1_ASAP7_75t_R u_cell (
+        .CLK  (clk),
+        .ENA  (enable),
+        .SE   (scan_enable),
+        .GCLK (gated_clk)
+    );
+
+endmodule
