@@ -318,7 +318,9 @@ change other than the error counter, when:
 - its kind is 2 on pipes 1 to 7, or
 - its subscriber is ``SUBSCRIBERS`` or more.
 
-Rejected events still take their slot and keep the stream's order.
+Rejected events still take their slot and keep the stream's order. Their decision carries
+event bits [15:0] as the tag, whatever the kind. The subscriber range applies to dequeues
+as well as enqueues.
 
 Configuration
 -------------
@@ -358,7 +360,8 @@ Response
 ~~~~~~~~
 
 A response has the read data in [18:3] (zero for a write and for an error), 1 in [2] for
-an error and zero in [1:0]. An operation with an error changes nothing. An error is reported for an
+an error and zero in [1:0]. An operation with an error changes nothing, and is counted in neither counter 10 nor
+counter 11. An error is reported for an
 undecoded address, an entry out of range, a write to a read-only field and any access with
 target 3.
 
@@ -417,7 +420,7 @@ State fields
      - profile
      - profile = write data[5:0] (port: [3:0])
    * - 5
-     - spare bits (zero in this revision, at every level)
+     - spare bits (zero in this revision, at every level); leaves the holding register
      - error
    * - 6, 7
      - error
@@ -431,8 +434,8 @@ Curve words
 ~~~~~~~~~~~
 
 A curve write stores write data[31:0] (port: [27:0]) at the index, whatever the half bit.
-A read of half 0 returns word[15:0] and holds the whole word. A read of half 1 returns the
-held word's [31:16].
+A read of half 0 returns word[15:0] and holds the whole word, zero-extended to 32 bits. A
+read of half 1 returns the held word's [31:16], so a port curve's bits [31:28] read as zero.
 
 Registers
 ~~~~~~~~~
@@ -449,7 +452,8 @@ Registers
      - weights
      - read, write
      - 0
-     - weight shift ``w`` of subscribers [3:0], VLAN groups [7:4] and ports [11:8]
+     - weight shift ``w`` of subscribers [3:0], VLAN groups [7:4] and ports [11:8];
+       [15:12] read as zero
    * - 0x02
      - subscriber draw
      - read, write
@@ -474,7 +478,7 @@ Registers
      - counter k, high
      - read
      - 0
-     - held bits [31:16]
+     - held bits [31:16] (the holding register's, whichever counter is named)
 
 A seed of zero is replaced by the register's reset value, because the register would
 stay at zero. Every other register number is an error.
