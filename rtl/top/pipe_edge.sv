@@ -78,7 +78,15 @@ module pipe_edge (
         return_data <= partition_decision_data;
         response_valid <= edge_rst_n && partition_response_valid;
         response_data <= partition_response_data;
-        hold <= partition_intake_hold;
+    end
+
+    // The top-side copy of intake_hold resets to 1 like the partition's own
+    always_ff @(posedge clock) begin
+        if (!edge_rst_n) begin
+            hold <= 1'b1;
+        end else begin
+            hold <= partition_intake_hold;
+        end
     end
 
     // Credits
