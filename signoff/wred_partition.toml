@@ -2,6 +2,20 @@
 include = "signoff/wred_partition.limits.toml"
 design = "designs/wred_partition.json"
 
+[files]
+synth = "build/wred_partition/1_synth.v"
+odb = "build/wred_partition/3_2_place.odb"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/wred_partition.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/wred_partition.sdc"]
+vars = { MODE = "shift" }
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.sv"]
@@ -13,3 +27,32 @@ model = ["macros/fakeram7_256x32.sv"]
 [[macro]]
 name = "fakeram7_64x28"
 model = ["macros/fakeram7_64x28.sv"]
+
+# Partition port budgets: the top's channel register and wire take 500 ps, the partition's
+# pin-to-register path the other 500 ps
+[[timing.port]]
+name = ["clk"]
+modes = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["rst_n", "event_*", "intake_hold", "decision_*", "config_*"]
+modes = ["func", "shift"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["scan_enable", "scan_in*", "scan_out*"]
+modes = ["func", "shift"]
+input_ns = [0.0, 0.550]
+output_ns = [0.0, 0.550]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[inserted]]
+hold = { scan_enable = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains are stitched after global placement"

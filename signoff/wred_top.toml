@@ -2,6 +2,25 @@
 include = "signoff/wred_top.limits.toml"
 design = "design.json"
 
+[files]
+synth = "build/wred_top/1_synth.v"
+odb = "build/wred_top/3_2_place.odb"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/wred_top.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/wred_top.sdc"]
+vars = { MODE = "shift" }
+
+[[macro]]
+name = "wred_partition"
+lef = "build/wred_partition/wred_partition.lef"
+lib = { slow = "build/wred_partition/wred_partition_slow.lib", fast = "build/wred_partition/wred_partition_fast.lib", typical = "build/wred_partition/wred_partition_typical.lib" }
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.sv"]
@@ -13,3 +32,9 @@ model = ["macros/fakeram7_256x32.sv"]
 [[macro]]
 name = "fakeram7_64x28"
 model = ["macros/fakeram7_64x28.sv"]
+
+[[inserted]]
+hold = { scan_enable = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own flops join the chains after global placement"
