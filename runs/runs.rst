@@ -1,0 +1,47 @@
+Runs
+====
+
+One row for each run that reached a stage and was kept. Slack is the worst setup slack at
+SS (0.63 V, 100 C) with 5% derates, 10% on the SRAMs and 30 ps of uncertainty. Before the
+clock tree the clocks are ideal. Hold, overflow and DRC are blank where the run did not
+reach the stage that measures them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+   * - `place-1 <place-1.rst>`_
+     - ``wred_partition``
+     - detailed placement
+     - +1.1
+     - 0
+     -
+     -
+     -
+     - 95.04 x 166.32 um, 44% utilization
+   * - `place-2 <place-2.rst>`_
+     - ``wred_partition``
+     - detailed placement
+     - +31.8
+     - 0
+     -
+     -
+     -
+     - 95.04 x 166.32 um, 44.0% utilization
+   * - `place-2 <place-2.rst>`_
+     - ``wred_top``
+     - detailed placement
+     - +39.2
+     - 0
+     -
+     -
+     -
+     - 439.78 x 356.40 um
