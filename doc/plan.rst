@@ -200,9 +200,13 @@ Partition
 ~~~~~~~~~
 
 The twelve macros take 3,318 um2 (nine banks of 281 um2, two curve memories of 351 um2 and
-one of 88 um2). With the partition's standard cells at the planned size, a starting
-utilization of 44% gives an outline of about 93 by 167 um (1.8:1), routed on M1 to M6 with
-its power pins on M6. The final revision adds about 8% of cell area, which stays below 48%.
+one of 88 um2). The first synthesis gave 3,203 um2 of standard cells, with the flops
+counted at the size of their scan versions. At a starting utilization of 44% of cells and
+macros together and an aspect of 1.8, that gives (3,203 + 3,318) / 0.44 = 14,820 um2 of
+core. Rounded up to the row and track grid with the core margin, the outline is 95.04 by
+166.32 um (1.75:1), routed on M1 to M6 with its power pins on M6. It was 41% full at the
+floorplan and 44.0% after placement and its repairs (run place-2). The final revision adds
+about 8% of cell area, about 260 um2, which stays below 48%.
 
 Four subscriber banks stand in a column along each long edge with their pins facing the
 core, so the west column is mirrored. Each column is 4 x 33.6 = 134 um tall. The VLAN group
@@ -213,8 +217,11 @@ scan pins are on the south edge and the clock is at the middle of the west edge.
 Top
 ~~~
 
-The top has four columns and two rows of partitions, all in R0, with 12 um channels:
-4 x 93 + 5 x 12 = 432 um wide and 2 x 167 + 2 x 12 = 358 um tall (1.21:1). Pipe ``2c`` is
+The top has four columns and two rows of partitions, all in R0, with channels of at most
+12 um: 4 x 95.04 + 5 x 11.808 = 439.2 um of columns and channels, and 2 x 166.32 + 2 x 11.76
+= 356.2 um of rows and channels. The channels are trimmed below 12 um so that the outline
+stays on the site and row grid and the partitions' pins fall on the top's routing tracks.
+The die is 439.78 by 356.40 um (1.23:1). Pipe ``2c`` is
 in the south row and pipe ``2c + 1`` in the north row of column ``c``, so each pipe's pins lie
 below its own column (158 pins in 93 um). The north row's buses cross the south row on M7 or
 in the vertical channels, with their channel register in the middle channel. Edge pipelines,
@@ -233,4 +240,17 @@ Budgets
 Top ports have 400 ps of input delay and 450 ps of output delay, with a register at every
 pin, which leaves 1000 - 400 - 30 = 570 ps for an input and 1000 - 450 - 30 = 520 ps for an
 output. Both rows of partitions have the same number of registers between them and the
-pins. SLVT cells are held to 35% of each level's cells.
+pins.
+
+Every functional partition port is registered on both sides of the boundary. Of the
+1,000 ps period, 500 ps go to the top's register and the channel wire and 500 ps to the
+partition's path from pin to register, with minimum delays of zero. Both count from the
+mean clock arrival at the registers. The partition's scan ports take the top's 550 ps
+budget for reset and test pins.
+
+The tightest path at the top is the ``rst_n`` pin, which every pipe's ready and
+``decision_valid`` registers sample directly so that no transfer is taken in the first cycle
+of reset. Up to about 430 um of wire must fit in the 390 ps that remain after the 550 ps
+input delay and the uncertainty, so the pin sits beside the south channel.
+
+SLVT cells are held to 35% of each level's cells.
