@@ -21,16 +21,18 @@ OPEN := $(SETTINGS) flow/scripts/open.tcl
 SDC := flow/constraints/$(LEVEL).sdc
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 
-# The top is built on the partition's abstract views
+# The top is built on the routed partition's views
 ifeq ($(LEVEL),wred_top)
-BLOCK_STAMP := build/wred_partition/4_abstract.stamp
+BLOCK_STAMP := build/wred_partition/8_abstract.stamp
+BLOCK_GDS_STAMP := build/wred_partition/7_gds.stamp
 else
 BLOCK_STAMP :=
+BLOCK_GDS_STAMP :=
 endif
 
-.PHONY: all synth floorplan scan pdn global_place place abstract block check_floorplan check_floorplan_ci ci clean
+.PHONY: all synth floorplan scan pdn global_place place cts global_route route eco final gds abstract block block_gds signoff check_floorplan check_floorplan_ci ci clean
 
-all: place
+all: gds
 
 synth: block
 	$(STAGE) $(B)/1_synth.stamp $(B)/logs/1_synth.log $(DESIGN_JSON) $(RTL_FILES) $(BLOCK_STAMP) $(SETTINGS) \
@@ -62,9 +64,41 @@ place: global_place
 		$(OPEN) $(SDC) flow/scripts/place.tcl flow/scripts/cell_report.py flow/scripts/layout_image.py -- \
 		$(OPENROAD) flow/scripts/place.tcl
 
+cts: place
+	$(STAGE) $(B)/4_cts.stamp $(B)/logs/4_cts.log $(B)/3_2_place.stamp \
+		$(OPEN) $(SDC) flow/scripts/cts.tcl $(wildcard flow/scripts/$(LEVEL)/clock_tree.tcl) -- \
+		$(OPENROAD) flow/scripts/cts.tcl
+
+global_route: cts
+	$(STAGE) $(B)/5_1_global_route.stamp $(B)/logs/5_1_global_route.log $(B)/4_cts.stamp \
+		$(OPEN) $(SDC) flow/scripts/global_route.tcl -- \
+		$(OPENROAD) flow/scripts/global_route.tcl
+
+route: global_route
+	$(STAGE) $(B)/5_2_route.stamp $(B)/logs/5_2_route.log $(B)/5_1_global_route.stamp \
+		$(OPEN) $(SDC) flow/scripts/route.tcl -- \
+		$(OPENROAD) flow/scripts/route.tcl
+
+eco: route
+	$(STAGE) $(B)/6_eco.stamp $(B)/logs/6_eco.log $(B)/5_2_route.stamp \
+		$(OPEN) $(SDC) flow/scripts/eco.tcl -- \
+		$(OPENROAD) flow/scripts/eco.tcl
+
+# Final views, then timing in each mode, one session a mode
+final: eco
+	$(STAGE) $(B)/7_final.stamp $(B)/logs/7_final.log $(B)/6_eco.stamp \
+		$(OPEN) $(SDC) flow/scripts/final.tcl flow/scripts/timing.tcl flow/scripts/cell_report.py -- \
+		sh -c '$(OPENROAD) flow/scripts/final.tcl && MODE=func $(OPENROAD) flow/scripts/timing.tcl && \
+			MODE=shift $(OPENROAD) flow/scripts/timing.tcl'
+
+gds: final $(if $(BLOCK_STAMP),block_gds)
+	$(STAGE) $(B)/7_gds.stamp $(B)/logs/7_gds.log $(B)/7_final.stamp $(BLOCK_GDS_STAMP) $(SETTINGS) \
+		flow/scripts/gds.tcl flow/scripts/stream.py flow/scripts/layout_picture.py -- \
+		tclsh flow/scripts/gds.tcl
+
 # Partition views for the top
-abstract: place
-	$(STAGE) $(B)/4_abstract.stamp $(B)/logs/4_abstract.log $(B)/3_2_place.stamp \
+abstract: final
+	$(STAGE) $(B)/8_abstract.stamp $(B)/logs/8_abstract.log $(B)/7_final.stamp \
 		$(OPEN) $(SDC) flow/scripts/abstract.sh flow/scripts/abstract.tcl -- \
 		flow/scripts/abstract.sh
 
@@ -72,6 +106,23 @@ block:
 ifeq ($(LEVEL),wred_top)
 	$(MAKE) abstract LEVEL=wred_partition
 endif
+
+block_gds:
+	$(MAKE) gds LEVEL=wred_partition
+
+# Both levels to GDS, then the sign-off runs and the project's own checks. Every step runs even when an
+# earlier one fails, and the target fails at the end if any did.
+SIGNOFF_JOBS ?= 4
+signoff:
+	$(MAKE) gds abstract LEVEL=wred_partition
+	$(MAKE) gds LEVEL=wred_top
+	failed=0; \
+	signoff run signoff/wred_partition.toml -j $(SIGNOFF_JOBS) --out build/signoff/wred_partition || failed=1; \
+	signoff run signoff/wred_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/wred_top || failed=1; \
+	$(MAKE) own-checks || failed=1; \
+	exit $$failed
+
+-include scripts/signoff.mk
 
 # Floorplan and scan targets on the placed design, or on the checkpoint in CHECK_STAGE as it stands
 check_floorplan: place

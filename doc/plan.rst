@@ -250,7 +250,7 @@ budget for reset and test pins.
 
 The tightest path at the top is the ``rst_n`` pin, which every pipe's ready and
 ``decision_valid`` registers sample directly so that no transfer is taken in the first cycle
-of reset. Up to about 430 um of wire must fit in the 390 ps that remain after the 550 ps
+of reset. Up to about 430 um of wire must fit in the 420 ps that remain after the 550 ps
 input delay and the uncertainty, so the pin sits beside the south channel.
 
 SLVT cells are held to 35% of each level's cells.

@@ -25,6 +25,22 @@ set place_density 0.60
 # Setup is repaired 30 ps beyond zero, which the clock tree's skew will take.
 set setup_margin 30
 
+# Clock tree
+# The tree's long runs are on M5, so it is estimated with M5's resistance, not the kit's average for clocks.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_layers {M4 M6}
+set tree_setup_margin 10
+# Hold is repaired 20 ps beyond zero at FF, for the top's flat timing and the gap between this flow's
+# estimate and extracted parasitics.
+set hold_margin 20
+
 # Routing
 set top_layer M6
 set signal_layers {M2 M6}
+# Global routing leaves part of each layer to the detailed router, most on M2, where the cells' pins are.
+set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2}
+set route_setup_margin 5
+# Detailed routing starts only when setup is within this many ps of being met at global route.
+set route_slack_floor 25

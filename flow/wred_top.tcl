@@ -26,6 +26,21 @@ set place_density 0.60
 # Setup is repaired 30 ps beyond zero, which the clock tree's skew will take.
 set setup_margin 30
 
+# Clock tree
+# The tree's long runs are on M5, so it is estimated with M5's resistance, not the kit's average for clocks.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_layers {M4 M7}
+# The top's registers are balanced against the partitions' registers to within this many ps at SS.
+set clock_balance_ps 15
+set tree_setup_margin 10
+set hold_margin 20
+
 # Routing
 set top_layer M7
 set signal_layers {M2 M7}
+set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
+set route_setup_margin 5
+# Detailed routing starts only when setup is within this many ps of being met at global route.
+set route_slack_floor 25
