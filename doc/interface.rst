@@ -119,9 +119,14 @@ end. Each pipe's 79 pins are contiguous and run from west to east in this order:
    * - 78
      - ``pipeN_decision_ready``
 
-The west edge carries, from south to north, ``rst_n``, ``test_mode``, ``scan_enable``,
-``scan_in[0]`` to ``scan_in[7]``, ``clk``, ``scan_clk`` and ``scan_out[0]`` to
-``scan_out[7]``.
+The west edge carries two groups of pins. Beside the south row of partitions, from south
+to north: ``scan_out[6]``, ``scan_out[4]``, ``scan_out[2]``, ``scan_out[0]``, ``rst_n``,
+``scan_in[0]``, ``scan_in[2]``, ``scan_in[4]`` and ``scan_in[6]``. Beside the middle
+channel, from south to north: ``scan_in[7]``, ``scan_in[5]``, ``scan_in[3]``,
+``scan_in[1]``, ``test_mode``, ``clk``, ``scan_clk``, ``scan_enable``, ``scan_out[1]``,
+``scan_out[3]``, ``scan_out[5]`` and ``scan_out[7]``. The even chains serve the south row
+and the odd chains the north row. The pin list with positions is written from the layout
+by ``scripts/pin_list.tcl``.
 
 Streams
 -------

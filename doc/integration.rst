@@ -1,0 +1,81 @@
+Integration notes
+=================
+
+Campbell-WRED is delivered as one hard block, ``wred_top``, with the eight copies of
+``wred_partition`` inside it. The chip sees only the top. This page covers what the chip
+needs to place, power, clock and time it. The behaviour at the pins is in the interface
+specification (Campbell-WRED interface).
+
+Views
+-----
+
+``make handoff`` builds the views of both levels from a clean checkout into
+``build/handoff/``. The top's views are the ones that the chip uses. The partition's are
+delivered because the top's timing view does not cover paths inside a partition, and a
+flat run needs both netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+   * - layout
+     - ``LEVEL.gds``
+   * - abstract
+     - ``LEVEL.lef``
+   * - timing, one file per corner
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+   * - netlist
+     - ``LEVEL.v``
+   * - parasitics, one file per corner
+     - ``LEVEL_slow.spef``, ``LEVEL_fast.spef``
+   * - constraints by mode
+     - ``LEVEL.sdc``, read with ``MODE`` set to ``func`` or ``shift``
+   * - pin list
+     - ``LEVEL_pins.csv`` (name, direction, edge, layer, position)
+
+Each revision (base, and final with idle decay) has its own set. The outlines and pins of
+the two revisions are the same.
+
+Placement and power
+-------------------
+
+The block is placed in R0. Its routing uses M1 to M7 and its power pins are M7 straps, to
+which the chip's grid connects from above. The static IR-drop budget of the block is 1.5%
+of the supply, half of the 3% budget, so the chip's grid down to the block's M7 pins must
+keep its own drop within the other 1.5%.
+
+All sixteen streams are on the south edge, pipe 0 at the west end, each pipe's 79 pins
+together in the order of the interface's pin list. The queue manager should sit south of
+the block. Clock, reset and test pins are on the west edge.
+
+Clocks and reset
+----------------
+
+``clk`` is the 1.0 GHz core clock and ``scan_clk`` the 100 MHz scan shift clock. They meet
+in one clock mux at the west edge, selected by ``test_mode``, which must be held at 0 in
+functional use. The timing views count from the clock pins, with the block's own insertion
+delay inside them.
+
+``rst_n`` is synchronous and active low, sampled at every rising edge of ``clk``. It has a
+550 ps input budget. Because every pipe's ready is cleared from the first reset sample, the
+chip must deliver ``rst_n`` as a timed synchronous signal, not an asynchronous one. After
+``rst_n`` rises, the block needs about 300 cycles to sweep its memories before any pipe
+becomes ready.
+
+Port budgets
+------------
+
+Every port is registered inside the block. Stream inputs and ``decision_ready`` may arrive
+up to 400 ps after the clock edge at the block, and stream outputs are valid up to 450 ps
+after it. Reset and test pins have 550 ps both ways. These budgets count from the mean
+arrival of the clock at the block's registers, which the timing views give.
+
+Test
+----
+
+The block has eight scan chains, ``scan_in[c]`` to ``scan_out[c]``, each through one
+partition's four chains and a share of the top's registers. ``scan_enable`` and
+``test_mode`` reach every scan flop and clock gate without a register. The chains invert
+at every flop, since the kit's scan flop has only an inverted output, so the expected data
+at ``scan_out`` depends on each chain's length, which is written with the netlist.
