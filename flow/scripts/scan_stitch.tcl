@@ -116,6 +116,33 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     # Scan output takes the last flop's QN, and its tie cell goes
     set output [$block findBTerm "scan_out\[$chain\]"]
     set old [$output getNet]
+
+    # Where the port already has its output buffer, the chain drives the buffer's input and the
+    # tie cell behind it goes, so the port keeps one driver and its buffer.
+    set buffer "NULL"
+    if {$old ne "NULL"} {
+        foreach iterm [$old getITerms] {
+            if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                set buffer [$iterm getInst]
+            }
+        }
+    }
+    if {$buffer ne "NULL"} {
+        set input [$buffer findITerm A]
+        set tied [$input getNet]
+        $input disconnect
+        foreach iterm [$tied getITerms] {
+            if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+                odb::dbInst_destroy [$iterm getInst]
+            }
+        }
+        if {![llength [$tied getITerms]] && ![llength [$tied getBTerms]]} {
+            odb::dbNet_destroy $tied
+        }
+        $input connect $previous
+        puts "Scan chain $chain: [llength $order] flops"
+        continue
+    }
     $output disconnect
     if {$old ne "NULL"} {
         foreach iterm [$old getITerms] {

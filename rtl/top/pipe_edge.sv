@@ -112,8 +112,9 @@ module pipe_edge (
     assign write_valid = return_valid || inject_valid;
     assign write_data = inject_valid ? inject_data : return_data;
 
-    // A response takes the place of a slot that pipe 0 left empty
-    assert property (@(posedge clock) !(return_valid && inject_valid));
+    // A response takes the place of a slot that pipe 0 left empty. Registers start at random
+    // before the first reset, so the check waits until the edge logic has left reset.
+    assert property (@(posedge clock) disable iff (!rst_n || !edge_rst_n) !(return_valid && inject_valid));
 
     decision_fifo u_decision_fifo (
         .clock          (clock),
