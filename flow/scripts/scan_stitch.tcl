@@ -131,9 +131,14 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set input [$buffer findITerm A]
         set tied [$input getNet]
         $input disconnect
-        foreach iterm [$tied getITerms] {
-            if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-                odb::dbInst_destroy [$iterm getInst]
+
+        # Synthesis shares one tie cell among all constant inputs, so it goes only when the
+        # buffer was its last load.
+        set loads [$tied getITerms]
+        if {[llength $loads] == 1} {
+            set tie [[lindex $loads 0] getInst]
+            if {[string match TIE* [[$tie getMaster] getName]]} {
+                odb::dbInst_destroy $tie
             }
         }
         if {![llength [$tied getITerms]] && ![llength [$tied getBTerms]]} {
@@ -144,6 +149,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         continue
     }
     $output disconnect
+
+    # The old net keeps the port's name, which a netlist would read as the port itself
+    if {$old ne "NULL"} {
+        $old rename "scan_chain_${chain}_link"
+    }
     if {$old ne "NULL"} {
         foreach iterm [$old getITerms] {
             set inst [$iterm getInst]
