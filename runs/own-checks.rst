@@ -1,0 +1,50 @@
+own-checks: the project's own scripts on the placed levels
+==========================================================
+
+The own checks (``scripts/signoff.mk``) were run on the placed databases of both levels,
+before the clock trees and routing. Each was also run once on a damaged input, to see that
+it can fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result on the placed levels
+     - damaged input and what it reported
+   * - scan shift simulation, partition
+     - pass: four chains of 1,223, 1,223, 1,223 and 1,224 flops, 64 random bits each
+       checked at exactly the chain's length (30 s)
+     - a chain file with chain 2 one flop too long: 36 bits wrong; a netlist copy with one
+       ``SI`` tied to 0: chain 3 ends after 1,113 flops and the simulation gets 28 bits wrong
+   * - scan shift simulation, top
+     - fail on the flow's netlist: 512 bits came out unknown, because the net from each
+       partition's last scan output kept the name of the top's ``scan_out`` port and the
+       netlist read it as the port. Fixed in the scan stitching; on a copy with the net
+       renamed the eight chains of 5,491 or 5,492 flops pass (about 14 minutes)
+     -
+   * - four-state simulation
+     - pass on the RTL (every pipe ready at cycle 266, 614 cycles, 5 s) and on the
+       partition's synthesized and placed netlists
+     - a decision FIFO copy without the reset of its count: ``pipeN_decision_valid`` unknown
+       from cycle 15
+   * - targets
+     - pass: partition 95.04 x 166.32 um (1.75:1), 40.9% at the floorplan and 44.2%
+       placed; top 439.78 x 356.40 um (1.23:1), widest channel 12.00 um; SLVT 3.1% and
+       0.6% of cells
+     - the partition's database given in place of the top's: the aspect and channel rows
+       fail
+   * - flat timing
+     - without parasitics only, which it reports as not judged: 118.4 ps of setup slack
+       overall and 774.3 ps across the partition edges
+     - a missing input stops it with an error
+   * - floorplan and scan targets (``scripts/check_floorplan.tcl``, run by CI)
+     - pass on the placed partition
+     - a settings copy with a target utilization of 0.50 and a halo of 3.0 um: the starting
+       utilization and 4,308 cells or rows inside the widened halo fail
+
+The flat timing check also found that the partition's placed netlist left the spare
+write-data bits of all nine state banks undriven (90 inputs), because a change to the scan
+stitching had removed the tie cell that synthesis shares among all constant inputs. The
+stitching now keeps it.
+
+Not run yet: flat timing with parasitics, and every check on routed databases.
