@@ -56,3 +56,9 @@ hold = { scan_enable = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched after global placement"
+
+# Activity for power: the sustained workload, over the window in which every pipe runs at full rate
+[power]
+workload = "test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"

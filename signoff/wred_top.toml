@@ -38,3 +38,9 @@ hold = { scan_enable = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own flops join the chains after global placement"
+
+# Activity for power: the sustained workload, over the window in which every pipe runs at full rate
+[power]
+workload = "test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
