@@ -51,7 +51,8 @@ Bench runs are named by their plusargs (``+test=NAME``) in the top-level testben
        corrupts every load.
      - high
      - ``scan_enable`` and ``test_mode`` are buffered nets, never registered.
-     - scan shift simulation through every chain of both netlists (``make scan-sim``)
+     - scan shift simulation through every chain of both netlists (``make scan-sim``),
+       run record own-checks
    * - R5
      - Event A on port 3 and event B on port 3 two slots later: B's state is selected
        before the flops hold A's commit, so A's length is lost at the port level.
