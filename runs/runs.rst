@@ -45,3 +45,12 @@ reach the stage that measures them.
      -
      -
      - 439.78 x 356.40 um
+   * - `route-1 <route-1.rst>`_
+     - ``wred_partition``
+     - detailed routing (fill failed)
+     - -2.9 (global route)
+     - -5.6
+     - +6.8
+     - 0
+     - 0 router violations
+     - 47% utilization
