@@ -21,16 +21,18 @@ OPEN := $(SETTINGS) flow/scripts/open.tcl
 SDC := flow/constraints/$(LEVEL).sdc
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 
-# The top is built on the routed partition's views
+# The top is built on the routed partition's views. CI synthesizes the top on views of the globally
+# placed partition (BLOCK_VIEWS=placed_views), since it does not route.
+BLOCK_VIEWS ?= abstract
 ifeq ($(LEVEL),wred_top)
-BLOCK_STAMP := build/wred_partition/8_abstract.stamp
+BLOCK_STAMP := build/wred_partition/$(if $(filter placed_views,$(BLOCK_VIEWS)),3_3_placed_views,8_abstract).stamp
 BLOCK_GDS_STAMP := build/wred_partition/7_gds.stamp
 else
 BLOCK_STAMP :=
 BLOCK_GDS_STAMP :=
 endif
 
-.PHONY: all synth floorplan scan pdn global_place place cts global_route route eco final gds abstract block block_gds signoff check_floorplan check_floorplan_ci ci clean
+.PHONY: all synth floorplan scan pdn global_place place cts global_route route eco final gds abstract placed_views block block_gds signoff check_floorplan check_floorplan_ci ci clean
 
 all: gds
 
@@ -66,7 +68,7 @@ place: global_place
 
 cts: place
 	$(STAGE) $(B)/4_cts.stamp $(B)/logs/4_cts.log $(B)/3_2_place.stamp \
-		$(OPEN) $(SDC) flow/scripts/cts.tcl $(wildcard flow/scripts/$(LEVEL)/clock_tree.tcl) -- \
+		$(OPEN) $(SDC) flow/scripts/cts.tcl $(wildcard flow/scripts/$(LEVEL)/clock_trunk.tcl) -- \
 		$(OPENROAD) flow/scripts/cts.tcl
 
 global_route: cts
@@ -104,8 +106,13 @@ abstract: final
 
 block:
 ifeq ($(LEVEL),wred_top)
-	$(MAKE) abstract LEVEL=wred_partition
+	$(MAKE) $(BLOCK_VIEWS) LEVEL=wred_partition
 endif
+
+placed_views: global_place
+	$(STAGE) $(B)/3_3_placed_views.stamp $(B)/logs/3_3_placed_views.log $(B)/3_1_global_place.stamp \
+		$(OPEN) $(SDC) flow/scripts/placed_views.sh flow/scripts/placed_views.tcl -- \
+		flow/scripts/placed_views.sh
 
 block_gds:
 	$(MAKE) gds LEVEL=wred_partition

@@ -58,7 +58,9 @@
       "+test=reset",
       "+test=errors",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=readback",
+      "+test=counters"
     ]
   },
   "spec": "doc/interface.rst",

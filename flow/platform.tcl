@@ -53,8 +53,13 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN
 set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
 set tap_cell TAPCELL_ASAP7_75t_L
-set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-    DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+# Fill comes in every flavor, since the filler placement matches each gap to its neighbours' implant.
+set fill_cells {}
+foreach flavor $vt_flavors {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavor
+    }
+}
 set site asap7sc7p5t
 set row_height 0.270
 set site_width 0.054

@@ -32,9 +32,9 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_layers {M4 M6}
 set tree_setup_margin 10
-# Hold is repaired 20 ps beyond zero at FF, for the top's flat timing and the gap between this flow's
-# estimate and extracted parasitics.
-set hold_margin 20
+# Hold is repaired 10 ps beyond zero, for the top's flat timing and the gap between this flow's estimate
+# and extracted parasitics. At 20 ps, 5,700 endpoints needed buffers and repair ran out of them.
+set hold_margin 10
 
 # Routing
 set top_layer M6

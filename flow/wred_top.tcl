@@ -35,7 +35,7 @@ set clock_layers {M4 M7}
 # The top's registers are balanced against the partitions' registers to within this many ps at SS.
 set clock_balance_ps 15
 set tree_setup_margin 10
-set hold_margin 20
+set hold_margin 10
 
 # Routing
 set top_layer M7

@@ -41,7 +41,7 @@ signoff run signoff/wred_partition.toml --early build/wred_partition/3_1_global_
 record early_wred_partition $?
 
 # The top is not placed in CI: its early check reads the synthesized netlist
-make synth LEVEL=wred_top THREADS=4 > "$out/synth_wred_top.log" 2>&1
+make synth LEVEL=wred_top THREADS=4 BLOCK_VIEWS=placed_views > "$out/synth_wred_top.log" 2>&1
 record synth_wred_top $?
 signoff run signoff/wred_top.toml --early build/wred_top/1_synth.v \
     --out "$out/early_wred_top" > "$out/early_wred_top.log" 2>&1

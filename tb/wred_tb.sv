@@ -12,6 +12,8 @@ module wred_tb;
   localparam int READY_LIMIT = 2000;
   localparam int PROGRESS_LIMIT = 400;
   localparam int RESPONSE_GRACE = 4;
+  localparam int TEST_MODE_CYCLES = 1000;
+  localparam int ADJACENT_PROFILE = 13;
 
   localparam int GENERATE_NONE = 0;
   localparam int GENERATE_WORKLOAD = 1;
@@ -178,6 +180,10 @@ module wred_tb;
   longint packet_edge [int];
   logic [18:0] decision_of_tag [int];
   longint slot_of_tag [int];
+  int adjacent_partition [$];
+  int adjacent_packet [$];
+  int adjacent_first [$];
+  int adjacent_second [$];
 
   // Failures and the end of a run
 
@@ -1033,6 +1039,30 @@ module wred_tb;
 
   // Configuration behind a burst, and reads of a partition whose pipe runs at full rate
 
+  function automatic int adjacent_entry(int level);
+    case (level)
+      LEVEL_SUBSCRIBER: return 820;
+      LEVEL_VLAN: return 100;
+      default: return 9;
+    endcase
+  endfunction
+
+  // One operation in the slot after an enqueue of its partition and before the next one
+  task automatic between_enqueues(int partition, bit write, logic [17:0] address, logic [31:0] data, int color);
+    logic [55:0] first;
+    logic [55:0] second;
+    first = event_word(KIND_ENQUEUE, color, adjacent_entry(LEVEL_SUBSCRIBER), adjacent_entry(LEVEL_VLAN),
+                       adjacent_entry(LEVEL_PORT), 64 + random_below(4000));
+    second = event_word(KIND_ENQUEUE, color, adjacent_entry(LEVEL_SUBSCRIBER), adjacent_entry(LEVEL_VLAN),
+                        adjacent_entry(LEVEL_PORT), 64 + random_below(4000));
+    wait_ready_pair(0, partition);
+    adjacent_first.push_back(push_tagged(partition, first));
+    adjacent_packet.push_back(write ? write_config(partition, address, data) : read_config(partition, address));
+    adjacent_partition.push_back(partition);
+    push_idle(partition, partition == 0 ? 0 : 1);
+    adjacent_second.push_back(push_tagged(partition, second));
+  endtask
+
   task automatic test_config_order();
     wait_ready();
     set_curve(0, LEVEL_SUBSCRIBER, 1, 0, 0, 0);
@@ -1086,6 +1116,52 @@ module wred_tb;
     wait_cycles(20);
     generator[7] = GENERATE_NONE;
     drain();
+
+    // Every kind of operation between enqueues in adjacent slots, in every partition
+    for (int p = 0; p < PIPES; p++) begin
+
+      // A curve write that drops the second enqueue and not the first, with averages that enqueues leave alone
+      for (int level = 1; level <= 3; level++) begin
+        set_state(p, level, adjacent_entry(level), 4, ADJACENT_PROFILE);
+        set_state(p, level, adjacent_entry(level), 0, average_at(level, 5) >> 8);
+        set_state(p, level, adjacent_entry(level), 2, average_at(level, 5));
+        drain();
+        between_enqueues(p, 1'b1, curve_address(level, 0, 4 * ADJACENT_PROFILE + level), curve_word(level, 0, 0, 0),
+                         level);
+        drain();
+        if (decision_of_tag[adjacent_first[$]][2] || decision_of_tag[adjacent_second[$]][2:0] != {1'b1, 2'(level)})
+          fail($sformatf("stimulus: curve write of partition %0d level %0d not seen as planned", p, level));
+      end
+
+      for (int number = 2; number <= 4; number++)
+        between_enqueues(p, 1'b0, register_address(number), 32'd0, 0);
+      between_enqueues(p, 1'b1, register_address(2 + p % 3), seed_value(p, 2 + p % 3), 0);
+      between_enqueues(p, 1'b0, register_address(2 + p % 3), 32'd0, 0);
+      between_enqueues(p, 1'b0, register_address(REGISTER_WEIGHTS), 32'd0, 0);
+      between_enqueues(p, 1'b1, register_address(REGISTER_WEIGHTS), {20'd0, 4'(p % 5), 4'(1 + p % 4), 4'(8 - p)}, 0);
+      between_enqueues(p, 1'b0, counter_address(COUNT_ACCEPTED, 0), 32'd0, 0);
+      between_enqueues(p, 1'b1, counter_address(COUNT_ACCEPTED, 0), 32'd0, 0);
+      between_enqueues(p, 1'b0, counter_address(COUNT_CONFIG, 0), 32'd0, 0);
+      for (int level = 1; level <= 3; level++) begin
+        between_enqueues(p, 1'b0, state_address(level, adjacent_entry(level), 0), 32'd0, 0);
+        between_enqueues(p, 1'b1, state_address(level, adjacent_entry(level), 0), 32'(100 * level + p), 0);
+      end
+      read_registers(p);
+      read_counter(p, COUNT_ACCEPTED, 0);
+      read_counter(p, COUNT_DROP_LEVEL + LEVEL_PORT, 0);
+      for (int level = 1; level <= 3; level++) begin
+        read_state(p, level, adjacent_entry(level), 0);
+        read_state(p, level, adjacent_entry(level), 2);
+      end
+      drain();
+    end
+
+    // Operations of partitions 1 to 7 took the slot between their events
+    for (int i = 0; i < adjacent_packet.size(); i++)
+      if (adjacent_partition[i] != 0
+          && (slot_of_tag[adjacent_first[i]] != packet_edge[adjacent_packet[i]]
+              || slot_of_tag[adjacent_second[i]] != packet_edge[adjacent_packet[i]] + 2))
+        fail($sformatf("stimulus: operation %0d did not fall between its enqueues", i));
     $display("FIGURE config_response_cycles %0d", max_response_latency);
   endtask
 
@@ -1218,8 +1294,40 @@ module wred_tb;
                       level == LEVEL_PORT ? 4 : 5, 64);
   endfunction
 
+  function automatic int product_entry(int level, int half);
+    case (level)
+      LEVEL_SUBSCRIBER: return 700 + half;
+      LEVEL_VLAN: return 90 + half;
+      default: return 12 + half;
+    endcase
+  endfunction
+
+  // Entries that stay empty, so that no curve with a nonzero minimum drops them
+  function automatic int neutral_entry(int level);
+    case (level)
+      LEVEL_SUBSCRIBER: return 710;
+      LEVEL_VLAN: return 95;
+      default: return 14;
+    endcase
+  endfunction
+
+  // Excess over the minimum that puts the product near the middle of the draws, within the scaled average
+  function automatic int product_excess(int scaled, int bit_index);
+    return ((50000 >> bit_index) < scaled - 10) ? (50000 >> bit_index) : scaled - 10;
+  endfunction
+
+  // Curve index bit_index is {profile, color}, and a zero length keeps the occupancy and average as set
+  function automatic logic [55:0] product_event(int level, int bit_index);
+    int entries [3];
+    for (int other = 1; other <= 3; other++)
+      entries[other - 1] = (other == level) ? product_entry(level, bit_index / 4) : neutral_entry(other);
+    return event_word(KIND_ENQUEUE, bit_index % 4, entries[0], entries[1], entries[2], 0);
+  endfunction
+
   task automatic test_curves();
     int shifts [4];
+    int random_before [PIPES][3];
+    int spared_before [PIPES][3];
     int index [4];
     int tag_before [4];
     int tag_after [4];
@@ -1355,6 +1463,39 @@ module wred_tb;
     expect_verdicts(4, 1);
     if (model.partition[4].mixed_drops == 0)
       fail("stimulus made no drop at several levels at once");
+
+    // Products against the draw with one slope bit at a time, at every level of every partition
+    for (int p = 0; p < PIPES; p++)
+      for (int level = 1; level <= 3; level++) begin
+        scaled = (level == LEVEL_PORT) ? 1000 : 4000;
+        for (int half = 0; half < 2; half++) begin
+          set_state(p, level, product_entry(level, half), 0, average_at(level, scaled) >> 8);
+          set_state(p, level, product_entry(level, half), 2, average_at(level, scaled));
+        end
+        set_state(p, level, product_entry(level, 1), 4, 32'd1);
+        for (int bit_index = 0; bit_index < 8; bit_index++)
+          set_curve(p, level, bit_index, level == LEVEL_PORT ? 1023 : 4095,
+                    scaled - product_excess(scaled, bit_index), 1 << bit_index);
+      end
+    drain();
+    for (int p = 0; p < PIPES; p++)
+      for (int level = 0; level < 3; level++) begin
+        random_before[p][level] = model.partition[p].random_verdicts[level];
+        spared_before[p][level] = model.partition[p].random_spared[level];
+      end
+    for (int p = 0; p < PIPES; p++)
+      for (int level = 1; level <= 3; level++)
+        for (int bit_index = 0; bit_index < 8; bit_index++)
+          repeat (bit_index == 0 ? 160 : bit_index == 1 ? 80 : bit_index == 2 ? 40 : 24)
+            push_event(p, product_event(level, bit_index));
+    drain();
+    for (int p = 0; p < PIPES; p++)
+      for (int level = 0; level < 3; level++)
+        if (model.partition[p].random_verdicts[level] == random_before[p][level]
+            || model.partition[p].random_spared[level] == spared_before[p][level])
+          fail($sformatf("stimulus: products of partition %0d level %0d not on both sides of the draw", p, level + 1));
+    for (int p = 0; p < PIPES; p++)
+      read_registers(p);
   endtask
 
   // decision_ready stalls on every pipe while events keep coming
@@ -1457,8 +1598,33 @@ module wred_tb;
         fail($sformatf("stimulus: pipe %0d offered no event when its ready rose", p));
   endtask
 
+  function automatic int flood_subscriber(int pipe, int index);
+    return 300 + 129 * index + pipe;
+  endfunction
+
+  // Four entries per level, so that each read after the pulse covers many events
+  function automatic logic [55:0] flood_event(int kind, int pipe, int index);
+    return event_word(kind, random_below(4), flood_subscriber(pipe, index % 4), 40 + index % 4, 4 + index % 4,
+                      1 + random_below(MAX_LENGTH));
+  endfunction
+
+  // Change test_mode only while clk and scan_clk are both low, so that the clock mux makes no edge
+  task automatic switch_test_mode(bit value);
+    @(negedge scan_clk);
+    #(period_ns * 0.05);
+    if (clk)
+      @(negedge clk);
+    #(period_ns * 0.1);
+    test_mode = value;
+  endtask
+
   task automatic test_reset();
     int packets;
+    int packet;
+    longint reset_edge;
+    longint sweep_cycles;
+    longint test_mode_start;
+    longint test_mode_cycles;
     wait_ready();
 
     // A one-cycle pulse in mid-traffic
@@ -1520,6 +1686,95 @@ module wred_tb;
     read_counter(0, COUNT_ACCEPTED, 1);
     read_counter(7, COUNT_ACCEPTED, 1);
     read_counter(7, COUNT_DEQUEUES, 0);
+    drain();
+
+    // Pulses with every stage of every pipe busy, first with clamping dequeues, then with accepted enqueues
+    apply_reset(1);
+    for (int flood = 0; flood < 2; flood++) begin
+      wait_ready();
+      for (int p = 0; p < PIPES; p++)
+        for (int i = 0; i < 80; i++)
+          push_event(p, flood_event(flood == 0 ? KIND_DEQUEUE : KIND_ENQUEUE, p, i));
+      wait_cycles(40);
+      apply_reset(1);
+      reset_edge = edge_count;
+
+      // The same entries again, offered from the first cycle of ready
+      for (int p = 0; p < PIPES; p++) begin
+        if (source[p].size() == 0)
+          fail($sformatf("stimulus: pipe %0d ran dry before the reset pulse", p));
+        source[p].delete();
+        for (int i = 0; i < 12; i++)
+          push_event(p, flood_event(i % 3 == 2 ? KIND_DEQUEUE : KIND_ENQUEUE, p, i));
+      end
+      wait_ready();
+      sweep_cycles = edge_count - reset_edge;
+      expect_first_offers();
+      drain();
+
+      // Nothing counted or committed from before the reset edge
+      for (int p = 0; p < PIPES; p++) begin
+        for (int k = 0; k < COUNTERS; k++)
+          read_counter(p, k, 0);
+        for (int i = 0; i < 4; i++) begin
+          read_state(p, LEVEL_SUBSCRIBER, flood_subscriber(p, i), 0);
+          read_state(p, LEVEL_VLAN, 40 + i, 0);
+          read_state(p, LEVEL_PORT, 4 + i, 0);
+        end
+      end
+      drain();
+    end
+
+    // While test_mode gives the registers to scan_clk, a sweep started on clk goes on at the scan_clk rate
+    apply_reset(1);
+    reset_edge = edge_count;
+    wait_cycles(20);
+    switch_test_mode(1'b1);
+    test_mode_start = edge_count;
+    for (int cycle = 0; cycle < TEST_MODE_CYCLES; cycle++) begin
+      sync();
+      if (event_ready != '0 || decision_valid != '0) begin
+        fail($sformatf("ready %b decision_valid %b moved on clk while test_mode was high", event_ready,
+                       decision_valid));
+        break;
+      end
+    end
+    switch_test_mode(1'b0);
+    test_mode_cycles = edge_count - test_mode_start;
+    wait_ready();
+    $display("NOTE sweep of %0d cycles, and %0d around %0d with test_mode high", sweep_cycles,
+             edge_count - reset_edge - test_mode_cycles, test_mode_cycles);
+    if (real'(edge_count - reset_edge - test_mode_cycles) > real'(sweep_cycles) - test_mode_cycles * period_ns / 20.0)
+      fail($sformatf("sweep took %0d cycles of clk around %0d with test_mode high, against %0d without",
+                     edge_count - reset_edge - test_mode_cycles, test_mode_cycles, sweep_cycles));
+    for (int p = 0; p < PIPES; p += 7) begin
+      void'(read_config(p, curve_address(LEVEL_SUBSCRIBER, 0, 255)));
+      void'(read_config(p, curve_address(LEVEL_VLAN, 1, 255)));
+      void'(read_config(p, curve_address(LEVEL_PORT, 0, 63)));
+      read_state(p, LEVEL_SUBSCRIBER, SUBSCRIBERS - 1, 2);
+    end
+    traffic(1);
+    wait_cycles(60);
+    traffic(0);
+    drain();
+
+    // Pulses with one configuration operation in flight, at every delay after its packet and in every partition
+    for (int p = 0; p < PIPES; p++)
+      for (int delay = 0; delay < 16; delay++) begin
+        wait_ready();
+        case ((delay + p) % 3)
+          0: packet = write_config(p, register_address(REGISTER_WEIGHTS), {20'd0, 4'(delay), 4'(p), 4'(delay + 1)});
+          1: packet = write_config(p, register_address(2 + p % 3), seed_value(p, 2 + p % 3));
+          default: packet = read_config(p, counter_address(COUNT_CONFIG, 0));
+        endcase
+        while (packets_accepted <= packet)
+          sync();
+        wait_cycles(delay);
+        apply_reset(1);
+        void'(read_config(p, register_address(REGISTER_WEIGHTS)));
+        void'(read_config(p, register_address(2 + p % 3)));
+        read_counter(p, COUNT_CONFIG, 0);
+      end
     drain();
   endtask
 
@@ -1730,6 +1985,175 @@ module wred_tb;
     drain();
   endtask
 
+  // Registers and state read back in every partition
+
+  // Seeds differ per register and partition, and no seed's bits cover another's
+  function automatic logic [31:0] seed_value(int partition, int number);
+    logic [3:0] high;
+    case (number)
+      2: high = 4'h9;
+      3: high = 4'h6;
+      default: high = 4'hC;
+    endcase
+    return {16'(random_word()), high, 12'(12'h2F1 * (partition + 1) + 12'h0A7 * number)};
+  endfunction
+
+  function automatic void read_registers(int partition);
+    for (int number = 1; number <= 4; number++)
+      void'(read_config(partition, register_address(number)));
+  endfunction
+
+  // Entries spread over every bank and over the VLAN groups
+  function automatic int spread_subscriber(int partition, int index);
+    return (61 * index + 13 * partition) % 960;
+  endfunction
+
+  function automatic int spread_vlan(int partition, int index);
+    return (37 * index + 5 * partition) % VLAN_GROUPS;
+  endfunction
+
+  // Fields from 0 up, so that each high part follows its own low part
+  function automatic void read_entry(int partition, int level, int entry, int last_field);
+    for (int field = 0; field <= last_field; field++)
+      read_state(partition, level, entry, field);
+  endfunction
+
+  task automatic test_readback();
+    int shifts [8];
+    int index;
+    int number;
+    wait_ready();
+    shifts = '{0, 1, 2, 3, 5, 8, 12, 15};
+
+    // Draws at reset, then each seed alone and all three read after it, before any enqueue
+    for (int p = 0; p < PIPES; p++)
+      read_registers(p);
+    for (int p = 0; p < PIPES; p++) begin
+      set_weights(p, shifts[p], shifts[(p + 3) % 8], shifts[(p + 5) % 8]);
+      for (int i = 0; i < 3; i++) begin
+        number = 2 + (p + (p % 2 == 0 ? i : 3 - i)) % 3;
+        void'(write_config(p, register_address(number), seed_value(p, number)));
+        read_registers(p);
+      end
+    end
+    drain();
+
+    // Wide values and profiles on every fourth port
+    for (int p = 0; p < PIPES; p++)
+      for (int port = 3; port < PORTS; port += 4) begin
+        set_state(p, LEVEL_PORT, port, 0, 32'h3_0000 + 32'h1111 * port + 32'(p));
+        set_state(p, LEVEL_PORT, port, 2, 32'h0A5_0000 + 32'h0123 * port + 32'(random_below(256)));
+        set_state(p, LEVEL_PORT, port - 2, 4, 32'(port + p));
+      end
+    drain();
+
+    // Four rounds over the sixteen ports, the last one with dequeues of the first round's packets
+    for (int p = 0; p < PIPES; p++)
+      for (int round = 0; round < 4; round++)
+        for (int port = 0; port < PORTS; port++) begin
+          index = (round == 3) ? port : PORTS * round + port;
+          push_event(p, event_word((round == 3 && port % 2 == 0) ? KIND_DEQUEUE : KIND_ENQUEUE, random_below(4),
+                                   spread_subscriber(p, index), spread_vlan(p, index), port, random_length()));
+        end
+    drain();
+
+    // Every port, and a spread of VLAN groups and subscribers
+    for (int p = 0; p < PIPES; p++) begin
+      for (int port = 0; port < PORTS; port++)
+        read_entry(p, LEVEL_PORT, port, 4);
+      read_state(p, LEVEL_PORT, PORTS - 1, 5);
+      for (int i = 0; i < 8; i++) begin
+        read_entry(p, LEVEL_VLAN, spread_vlan(p, 7 * i + p % 7), (i % 4 == p % 4) ? 5 : 2);
+        read_entry(p, LEVEL_SUBSCRIBER, spread_subscriber(p, 8 * i + p % 8), (i % 4 == p % 4) ? 5 : 2);
+      end
+    end
+    drain();
+  endtask
+
+  // Every counter running in every partition, then writes that must clear none of them
+
+  // A write whose address ends in counter k's low number but is no clear of it
+  function automatic void write_counter_alias(int partition, int k, int kind);
+    logic [7:0] number;
+    number = 8'(REGISTER_COUNTER_BASE + 2 * k);
+    case (kind)
+      0: void'(write_config(partition, counter_address(k, 1), random_word()));
+      1: void'(write_config(partition, register_address(number | 8'h40), random_word()));
+      2: void'(write_config(partition, curve_address(1 + k % 3, 0, number), random_word()));
+      3: void'(write_config(partition, {2'(TARGET_STATE), 2'(1 + k % 3), 6'(k % 4), number}, 32'(random_below(4096))));
+      default: void'(write_config(partition, register_address(number & 8'h0F), seed_value(partition, 2 + k % 3)));
+    endcase
+  endfunction
+
+  // Operations that must answer with zero data and an error, and change nothing
+  function automatic void error_operations(int partition);
+    void'(read_config(partition, register_address(8'h00)));
+    void'(read_config(partition, register_address(8'h05 + partition)));
+    void'(read_config(partition, register_address(8'h82 + partition % 3)));
+    void'(write_config(partition, register_address(8'h06 + partition), random_word()));
+    void'(read_config(partition, state_address(0, partition, partition % 6)));
+    void'(read_config(partition, state_address(LEVEL_PORT, PORTS + partition, 0)));
+    void'(read_config(partition, state_address(1 + partition % 3, partition, 6 + partition % 2)));
+    void'(read_config(partition, curve_address(LEVEL_PORT, 0, 64 + partition)));
+    void'(read_config(partition, {2'd3, 16'(random_word())}));
+  endfunction
+
+  task automatic test_counters();
+    int cleared;
+    wait_ready();
+
+    // Curves and averages that drop at each level
+    for (int p = 0; p < PIPES; p++) begin
+      set_curve(p, LEVEL_SUBSCRIBER, 0, 0, 0, 0);
+      set_curve(p, LEVEL_SUBSCRIBER, 1, 0, 0, 0);
+      set_curve(p, LEVEL_VLAN, 2, 0, 0, 0);
+      set_curve(p, LEVEL_PORT, 3, 0, 0, 0);
+      set_state(p, LEVEL_SUBSCRIBER, 41, 2, average_at(LEVEL_SUBSCRIBER, 10));
+      set_state(p, LEVEL_VLAN, 51, 2, average_at(LEVEL_VLAN, 10));
+      set_state(p, LEVEL_PORT, 10, 2, average_at(LEVEL_PORT, 10));
+    end
+    drain();
+
+    // Each partition counts a different number of each
+    for (int p = 0; p < PIPES; p++)
+      for (int i = 0; i < 2 + p % 3; i++) begin
+        push_event(p, event_word(KIND_ENQUEUE, 3, 100 + i, 100, 5, 640));
+        push_event(p, event_word(KIND_ENQUEUE, 0, 41, 54, 11, 64));
+        push_event(p, event_word(KIND_ENQUEUE, 1, 41, 54, 11, 64));
+        push_event(p, event_word(KIND_ENQUEUE, 2, 42, 51, 11, 64));
+        push_event(p, event_word(KIND_ENQUEUE, 3, 43, 55, 10, 64));
+        push_event(p, event_word(KIND_DEQUEUE, 1, 100 + i, 100, 5, 64));
+        push_event(p, event_word(KIND_DEQUEUE, 2, 1010, 110, 6, 640));
+        push_event(p, event_word(p == 0 ? KIND_RESERVED : KIND_CONFIG, 0, 7, 7, 7, 64));
+        push_event(p, event_word(KIND_ENQUEUE, 0, SUBSCRIBERS + i, 7, 7, 64));
+      end
+    drain();
+    for (int p = 0; p < PIPES; p++)
+      for (int k = 0; k < COUNTERS; k++)
+        if (model.partition[p].counter[k] == 0)
+          fail($sformatf("stimulus: counter %0d of partition %0d is zero before the writes", k, p));
+
+    for (int p = 0; p < PIPES; p++) begin
+
+      // Register writes, and writes elsewhere that end in a counter's number
+      set_weights(p, 1 + p % 4, 2, 3);
+      for (int number = 2; number <= 4; number++)
+        void'(write_config(p, register_address(number), seed_value(p, number)));
+      for (int k = 0; k < COUNTERS; k++)
+        write_counter_alias(p, k, (k + p) % 5);
+      error_operations(p);
+      for (int k = 0; k < COUNTERS; k++)
+        read_counter(p, k, k % 4 == p % 4);
+
+      // One clear, and the others keep counting
+      cleared = (5 * p + 3) % COUNTERS;
+      void'(write_config(p, counter_address(cleared, 0), random_word()));
+      for (int k = 0; k < COUNTERS; k++)
+        read_counter(p, k, 0);
+    end
+    drain();
+  endtask
+
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.0;
@@ -1786,7 +2210,11 @@ module wred_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'h0000_0100_0000_01B3);
-    watchdog_cycles = 12000;
+    case (test_name)
+      "workload", "hazard", "stall": watchdog_cycles = 12000;
+      "reset": watchdog_cycles = 80000;
+      default: watchdog_cycles = 30000;
+    endcase
     model = new();
 
     // Reset held low from the start
@@ -1805,6 +2233,8 @@ module wred_tb;
       "reset": test_reset();
       "errors": test_errors();
       "random": test_random();
+      "readback": test_readback();
+      "counters": test_counters();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -6,9 +6,14 @@ read_constraints func
 estimate_parasitics -placement
 
 # Ports and electrical rules
-# Port buffers keep the registers' pin loads off the boundary. Ties get a cell for each load.
+# Port buffers keep the registers' pin loads off the boundary. Ties get a cell for each load. The test
+# controls are held by case analysis in each mode, which the buffering commands skip, but they switch
+# between modes, so they are buffered with the case analysis lifted.
+set test_controls [get_ports -quiet {test_mode scan_enable}]
+unset_case_analysis $test_controls
 buffer_ports
 repair_design
+set_case_analysis 0 $test_controls
 repair_tie_fanout -separation 1 [lindex $tie_high 0]/[lindex $tie_high 1]
 repair_tie_fanout -separation 1 [lindex $tie_low 0]/[lindex $tie_low 1]
 detailed_placement

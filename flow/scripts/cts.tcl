@@ -1,0 +1,309 @@
+# Clock tree, clock gates balanced against the free branches, SRAM clocks on its leaves, and setup and hold
+# repair against the tree's port budgets
+set stage_input 3_2_place
+source $::env(FLOW_DIR)/scripts/open.tcl
+set block [ord::get_db_block]
+read_constraints func
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+
+# Macro and block clock pins off the tree
+# The tree builder would put SRAMs and hardened blocks on a macro tree of their own, clocked well before
+# the flops. SRAM clock pins are hung on the register tree's leaves once it is built, and a level with
+# hardened blocks feeds their clock pins from a trunk of its own.
+set flop_clocks {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(SDFH|ICG)} [[$inst getMaster] getName]]} {
+        set net [[$inst findITerm CLK] getNet]
+        dict set flop_clocks [$net getName] $net
+    }
+}
+set sram_clocks {}
+set block_clocks {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ni $macro_masters && $master ni $hardened_blocks} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![dict exists $flop_clocks [$net getName]]} {
+            continue
+        }
+        if {$master in $macro_masters} {
+            lappend sram_clocks [list $inst [[$iterm getMTerm] getName]]
+        } else {
+            lappend block_clocks [list $inst [[$iterm getMTerm] getName] $net]
+        }
+        $iterm disconnect
+    }
+}
+puts "Clock pins taken off the tree: [llength $sram_clocks] of SRAMs, [llength $block_clocks] of blocks"
+
+# Register tree
+# The builder's insertion delay handling is off, since it would give the clock gates a tree of their own,
+# apart from the flops they feed.
+set_routing_layers -clock [join $clock_layers -]
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
+    -no_insertion_delay -repair_clock_nets
+estimate_parasitics -placement
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc arrival {iterm} {
+    get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise
+}
+
+proc mean {values} {
+    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# Clock arrivals of the flops below a net, through buffers but not through clock gates
+proc flop_arrivals {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[string match SDFH* $master]} {
+            lappend found [arrival $iterm]
+        } elseif {[regexp {^(BUF|INV)} $master]} {
+            set next [[[$iterm getInst] findITerm Y] getNet]
+            if {$next ne "NULL"} {
+                lappend found {*}[flop_arrivals $next]
+            }
+        }
+    }
+    return $found
+}
+
+# Root of the register tree, above its buffers and clock gates
+proc tree_root {net} {
+    while {1} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || ![regexp {^(BUF|INV|ICG)} [[[$driver getInst] getMaster] getName]]} {
+            return $net
+        }
+        set net [[[$driver getInst] findITerm [expr {[[$driver getMTerm] getName] eq "GCLK" ? "CLK" : "A"}]] getNet]
+    }
+}
+
+# The net one buffer up the tree, if a buffer drives that one too
+proc upper_net {net} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+        return NULL
+    }
+    set upper [[[$driver getInst] findITerm A] getNet]
+    set driver [driver_of $upper]
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+        return NULL
+    }
+    return $upper
+}
+
+proc clock_gates {block} {
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# Clock gates against the free branches
+# The builder gives each gated net a tree of its own below the gate, which clocks the gated flops about
+# 100 ps after the free ones. Each late gate first moves up the tree by as many levels as the arrivals
+# there say it needs, all in one pass. Gates that then come early get delay buffers at their clock pin,
+# one a round, until every gated group is no more than 15 ps ahead of the free flops' mean at SS.
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        set root_net [tree_root [[$inst findITerm CLK] getNet]]
+        break
+    }
+}
+
+proc gate_excesses {block root_net} {
+    set free [mean [flop_arrivals $root_net]]
+    set found {}
+    foreach gate [clock_gates $block] {
+        dict set found $gate [expr {[mean [flop_arrivals [[$gate findITerm GCLK] getNet]]] - $free}]
+    }
+    return $found
+}
+
+set excesses [gate_excesses $block $root_net]
+puts "Clock gates before: [lmap value [dict values $excesses] {format %.0f $value}] ps"
+set moves {}
+dict for {gate excess} $excesses {
+    set net [[$gate findITerm CLK] getNet]
+    set start [arrival [driver_of $net]]
+    set target $net
+    while {$excess - ($start - [arrival [driver_of $target]]) > 15 && [upper_net $target] ne "NULL"} {
+        set target [upper_net $target]
+    }
+    if {$target ne $net} {
+        lappend moves $gate $target
+    }
+}
+foreach {gate target} $moves {
+    set clock [$gate findITerm CLK]
+    $clock disconnect
+    $clock connect $target
+}
+estimate_parasitics -placement
+
+set pads 0
+for {set round 0} {$round < 12} {incr round} {
+    set excesses [gate_excesses $block $root_net]
+    puts "Clock gates, round $round: [lmap value [dict values $excesses] {format %.0f $value}] ps"
+    set early {}
+    dict for {gate excess} $excesses {
+        if {$excess < -15} {
+            lappend early $gate
+        }
+    }
+    if {![llength $early]} {
+        break
+    }
+    foreach gate $early {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list [$gate getName]/CLK] \
+            -buffer_name clock_gate_pad_$pads -net_name clock_gate_pad_$pads
+        incr pads
+    }
+    estimate_parasitics -placement
+}
+
+# SRAM clock buffers
+# An SRAM's two clock pins load a leaf as much as forty flops, and its inputs need 50 ps of hold. Each SRAM
+# gets a clock buffer of its own beside its pins, driven from two levels above the nearest free leaf, so
+# it is clocked about one buffer ahead of the flops, which its hold checks and read paths both gain from.
+proc center_of {box} {
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set leaves {}
+set pending [list $root_net]
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set clocks_flops 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[regexp {^(BUF|INV)} $master]} {
+            set next [[[$iterm getInst] findITerm Y] getNet]
+            if {$next ne "NULL"} {
+                lappend pending $next
+            }
+        } elseif {[string match SDFH* $master]} {
+            set clocks_flops 1
+        }
+    }
+    if {$clocks_flops} {
+        lappend leaves [list $net {*}[center_of [[[driver_of $net] getInst] getBBox]]]
+    }
+}
+
+set srams {}
+foreach sram $sram_clocks {
+    dict lappend srams [lindex $sram 0] [lindex $sram 1]
+}
+set index 0
+dict for {inst pin_names} $srams {
+    lassign [center_of [[$inst findITerm [lindex $pin_names 0]] getBBox]] x y
+    set best ""
+    set best_distance 1e18
+    foreach leaf $leaves {
+        lassign $leaf net leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    set source $best
+    foreach level {1 2} {
+        if {[upper_net $source] ne "NULL"} {
+            set source [upper_net $source]
+        }
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_buffers 1]] clock_sram_$index]
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $source
+    set net [odb::dbNet_create $block clock_sram_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    foreach pin_name $pin_names {
+        [$inst findITerm $pin_name] connect $net
+    }
+    incr index
+}
+detailed_placement
+estimate_parasitics -placement
+set free [mean [flop_arrivals $root_net]]
+dict for {inst pin_names} $srams {
+    puts [format "%s clocked at %.1f ps, free flops at %.1f ps" [$inst getName] \
+        [arrival [$inst findITerm [lindex $pin_names 0]]] $free]
+}
+
+# Trunk to the hardened blocks
+if {[llength $block_clocks]} {
+    source $::env(FLOW_DIR)/scripts/$::env(LEVEL)/clock_trunk.tcl
+    detailed_placement
+}
+
+# Port budgets from the built tree
+# The SDC is read again, so each port's delay counts from the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_constraints func
+estimate_parasitics -placement
+report_clock_skew -setup -digits 1
+report_clock_skew -hold -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Setup and hold at SS and FF
+repair_design
+repair_timing -setup -setup_margin $tree_setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+
+# Shift paths
+# The scan enable is held high for a second hold repair, which reaches the chains' scan inputs.
+set_case_analysis 1 [get_ports scan_enable]
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports scan_enable]
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Reports
+estimate_parasitics -placement
+set report $build/reports/4_cts_timing.rpt
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $report
+report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 >> $report
+utl::teeFileAppendBegin $report
+report_clock_skew -setup -digits 1
+report_clock_skew -hold -digits 1
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_design_area
+utl::teeFileEnd
+
+write_db $build/4_cts.odb

@@ -1,0 +1,112 @@
+# Timing ECO on the routed database, on its extracted parasitics
+# Only new and resized cells move, and only nets whose pins changed are routed again. The final stage
+# extracts and times the result.
+set stage_input 5_2_route
+source $::env(FLOW_DIR)/scripts/open.tcl
+set block [ord::get_db_block]
+
+# Parasitics extracted after routing, at each corner
+# They are read again after the SDC, since a load set after the SPEF is timed wrongly until then.
+foreach corner $stage_corners {
+    read_spef -corner $corner $build/5_2_route.spef
+}
+set ::clock_tree_built 1
+read_constraints func
+foreach corner $stage_corners {
+    read_spef -corner $corner $build/5_2_route.spef
+}
+
+# Misses in capture, and hold on the chains with the scan enable held high
+proc misses {} {
+    set found [dict create \
+        setup [expr {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0}] \
+        hold [expr {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0}] \
+        slew [sta::max_slew_violation_count] \
+        capacitance [sta::max_capacitance_violation_count] \
+        fanout [sta::max_fanout_violation_count]]
+    set_case_analysis 1 [get_ports scan_enable]
+    dict set found shift_hold [expr {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0}]
+    set_case_analysis 0 [get_ports scan_enable]
+    return $found
+}
+
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+set before [misses]
+puts "Before the ECO: $before"
+if {![tcl::mathop::+ {*}[dict values $before]]} {
+    puts "Nothing to repair, the routed database stands"
+    file copy -force $build/5_2_route.odb $build/6_eco.odb
+    exit
+}
+
+# Cells and pins as routed
+set masters {}
+set pins {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+proc net_pins {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        lappend found [[$iterm getInst] getName]/[[$iterm getMTerm] getName] {*}[[$iterm getInst] getLocation]
+    }
+    return $found
+}
+foreach net [$block getNets] {
+    dict set pins [$net getName] [net_pins $net]
+}
+
+# Repair
+remove_fillers
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 1 [get_ports scan_enable]
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports scan_enable]
+
+# Legalize new and resized cells only
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+puts "ECO cells: [expr {[llength [$block getInsts]] - [llength $locked]}] new or resized"
+
+# Wires of every net whose pins changed or moved go, and the router takes those nets again
+set changed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial] || ([dict exists $pins $name] && [dict get $pins $name] eq [net_pins $net])} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr changed
+}
+puts "ECO nets: $changed"
+global_route -end_incremental -congestion_report_file $build/reports/6_eco_congestion.rpt
+detailed_route -output_drc $build/reports/6_eco_drc.rpt -verbose 1
+set violations [detailed_route_num_drvs]
+check_antennas -report_file $build/reports/6_eco_antennas.rpt
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+write_db $build/6_eco.odb
+if {$violations} {
+    error "$violations router violations after the ECO, see $build/reports/6_eco_drc.rpt"
+}
