@@ -9,8 +9,10 @@ identical partitions (`wred_partition`, one per pipe, 12 SRAMs each) under a thi
 
 ![The top after placement: eight partitions in four columns and two rows, edge logic in the south strip](doc/images/wred_top_placed.png)
 
-The design is not signed off. Both levels are placed; clock tree, routing, GDS and the
-full sign-off run are still open.
+The design is not signed off. Both levels are placed, and the partition has been through
+its clock tree and detailed routing once with no router or antenna violations (run
+route-1). Fill, GDS, the top's tree and routing, and the full sign-off runs are still
+open.
 
 ## Targets and results
 
@@ -18,7 +20,9 @@ full sign-off run are still open.
 |---|---|---|---|
 | core clock at SS, partition | 1.0 GHz, WNS >= 0 | +31.8 ps after placement (ideal clocks) | [place-2](runs/place-2.rst) |
 | core clock at SS, top | 1.0 GHz, WNS >= 0 | +39.2 ps after placement (ideal clocks) | [place-2](runs/place-2.rst) |
-| hold at FF | >= 0 | not measured yet | |
+| core clock at SS, partition, routed | 1.0 GHz, WNS >= 0 | -2.9 ps at global route (propagated clocks) | [route-1](runs/route-1.rst) |
+| hold at FF, partition | >= 0 | +6.8 ps at global route | [route-1](runs/route-1.rst) |
+| routing, partition | no violations | 0 router violations, 0 antenna violations, no overflow | [route-1](runs/route-1.rst) |
 | event to decision | at most 18 cycles | 13 cycles | bench `workload` |
 | throughput | 1,000 events per kcycle on every pipe | 1,000 | bench `workload` |
 | configuration response | within 16 cycles | 14 cycles | bench `config_order` |
@@ -68,9 +72,22 @@ partition to the floorplan and scan targets.
 `make place LEVEL=wred_top` builds the partition, its views and the placed top. Results go
 to `build/`, which is best a link to a folder outside the checkout.
 
+`make signoff` builds both levels to GDS, runs `signoff` in full on each, and then the
+project's own checks (`scripts/signoff.mk`: scan shift simulation through every chain,
+four-state simulation, flat timing across the hierarchy, and the targets table).
+
 ## Open
 
-- Clock trees, routing, GDS and a full `signoff run` of both levels.
-- Scan chain simulation, the four-state simulation, flat timing across the hierarchy and
-  the other own scripts are not yet run by `make signoff`.
+- The partition's fill step stopped the first routed run (no filler masters for the RVT
+  rows), so neither level has a GDS or a full `signoff run` yet, and RTL freeze is not
+  declared.
+- The commit loop is the worst path after routing (-2.9 ps at global route). Duplicating
+  its distance-1 select register per slice of the state word is the RTL change that the
+  route-1 record calls for.
+- The partition took 3,173 hold buffers and reached 47% utilization after the tree, which
+  leaves little of the 48% allowed for the final revision.
+- Flat timing with parasitics waits for routed databases of both levels.
+- Surviving mutants that the pins cannot show: a clock gate's scan enable stuck at 1, the
+  hazard window's reset (the sweep outlasts the nine-slot window), idle memory read
+  enables, and the clock mux's functional select while `test_mode` is 0.
 - The final revision with idle decay.
