@@ -87,7 +87,7 @@ four-state simulation, flat timing across the hierarchy, and the targets table).
 - The partition took 3,173 hold buffers and reached 47% utilization after the tree, which
   leaves little of the 48% allowed for the final revision.
 - Flat timing with parasitics waits for routed databases of both levels.
-- Surviving mutants that the pins cannot show: a clock gate's scan enable stuck at 1, the
-  hazard window's reset (the sweep outlasts the nine-slot window), idle memory read
-  enables, and the clock mux's functional select while `test_mode` is 0.
+- Surviving mutants that the pins cannot show (CI's draw): a clock gate's scan enable stuck
+  at 1, the hazard window's reset (the sweep outlasts the nine-slot window), and idle memory
+  read enables whose data no output uses.
 - The final revision with idle decay.
