@@ -82,10 +82,12 @@ route: global_route
 		$(OPEN) $(SDC) flow/scripts/route.tcl -- \
 		$(OPENROAD) flow/scripts/route.tcl
 
+# A level with its own ECO script uses it.
+ECO_INPUTS := $(if $(wildcard flow/scripts/$(LEVEL)/eco.tcl),flow/scripts/$(LEVEL)/eco.tcl flow/scripts/net_names.tcl,flow/scripts/eco.tcl)
 eco: route
 	$(STAGE) $(B)/6_eco.stamp $(B)/logs/6_eco.log $(B)/5_2_route.stamp \
-		$(OPEN) $(SDC) flow/scripts/eco.tcl -- \
-		$(OPENROAD) flow/scripts/eco.tcl
+		$(OPEN) $(SDC) $(ECO_INPUTS) -- \
+		$(OPENROAD) $(firstword $(ECO_INPUTS))
 
 # Final views, then timing in each mode, one session a mode
 final: eco
