@@ -82,12 +82,18 @@ route: global_route
 		$(OPEN) $(SDC) flow/scripts/route.tcl -- \
 		$(OPENROAD) flow/scripts/route.tcl
 
-# A level with its own ECO script uses it.
-ECO_INPUTS := $(if $(wildcard flow/scripts/$(LEVEL)/eco.tcl),flow/scripts/$(LEVEL)/eco.tcl flow/scripts/net_names.tcl,flow/scripts/eco.tcl)
+# A level with its own ECO script extracts the routed database in a session of its own first.
+ifneq ($(wildcard flow/scripts/$(LEVEL)/eco.tcl),)
+ECO_INPUTS := flow/scripts/$(LEVEL)/eco.tcl flow/scripts/eco_extract.tcl flow/scripts/net_names.tcl
+ECO_RUN := sh -c '$(OPENROAD) flow/scripts/eco_extract.tcl && $(OPENROAD) flow/scripts/$(LEVEL)/eco.tcl'
+else
+ECO_INPUTS := flow/scripts/eco.tcl
+ECO_RUN := $(OPENROAD) flow/scripts/eco.tcl
+endif
 eco: route
 	$(STAGE) $(B)/6_eco.stamp $(B)/logs/6_eco.log $(B)/5_2_route.stamp \
 		$(OPEN) $(SDC) $(ECO_INPUTS) -- \
-		$(OPENROAD) $(firstword $(ECO_INPUTS))
+		$(ECO_RUN)
 
 # Final views, then timing in each mode, one session a mode
 final: eco

@@ -1,31 +1,22 @@
-# Slew and timing ECO on the routed top, on parasitics extracted in this session
+# Slew and timing ECO on the routed top, on its extracted parasitics
 # Only new and resized cells move, and only nets whose pins changed are routed again. The final stage
 # extracts and times the result. The partition's ECO (flow/scripts/eco.tcl) differs in two points: it reads
-# the route stage's SPEF, and it leaves slew misses alone. It built the signed-off partition, and it takes
-# these changes when the partition is next rebuilt.
-set stage_input 5_2_route
+# the route stage's SPEF, in which nets named as instances lose their parasitics, and it leaves slew misses
+# alone. It built the signed-off partition, and it takes these changes when the partition is next rebuilt.
+set stage_input 6_0_eco_input
 source $::env(FLOW_DIR)/scripts/open.tcl
 set block [ord::get_db_block]
 
-# Nets named as an instance
-# A SPEF node such as clock_gate_feed_9:16 is read as a pin of the instance clock_gate_feed_9, and the net's
-# parasitics are lost with only a warning (STA-1652), so such a net takes a suffix before extraction. The
-# route stage's SPEF was written before this renaming, so the ECO extracts again.
-source $::env(FLOW_DIR)/scripts/net_names.tcl
-rename_instance_nets $block
-
-# Parasitics extracted from the routed database, at each corner
-# They are read again after the SDC, since a load set after the SPEF is timed wrongly until then.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/6_eco_input.spef
+# Parasitics extracted from the routed database, with nets renamed apart from instances
+# (flow/scripts/eco_extract.tcl), at each corner. They are read again after the SDC, since a load set after
+# the SPEF is timed wrongly until then.
 foreach corner $stage_corners {
-    read_spef -corner $corner $build/6_eco_input.spef
+    read_spef -corner $corner $build/6_0_eco_input.spef
 }
 set ::clock_tree_built 1
 read_constraints func
 foreach corner $stage_corners {
-    read_spef -corner $corner $build/6_eco_input.spef
+    read_spef -corner $corner $build/6_0_eco_input.spef
 }
 
 # Misses in capture, and hold on the chains with the scan enable held high
