@@ -89,7 +89,7 @@ reach the stage that measures them.
      - +3.4 (sign-off)
      - 0
      - 0 router violations, sign-off DRC clean
-     - 95.04 x 166.32 um, 46.75% utilization
+     - 95.04 x 168.48 um, 46.75% utilization
    * - `top-route-1 <top-route-1.rst>`_
      - ``wred_top``
      - detailed routing; ECO not finished

@@ -1,6 +1,8 @@
 # Campbell-WRED top, with the partition as a hardened block
 include = "signoff/wred_top.limits.toml"
 design = "design.json"
+# The top's layout holds eight partitions: every tool's time-out is four times the default
+patience = 4
 
 [files]
 synth = "build/wred_top/1_synth.v"
