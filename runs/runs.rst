@@ -99,3 +99,21 @@ reach the stage that measures them.
      - 0
      - 0 router violations
      - 439.78 x 360.72 um
+   * - `top-eco-1 <top-eco-1.rst>`_
+     - ``wred_top``
+     - ECO on the routed top (stopped by the router, DRT-1231)
+     - -7.3 (extracted, before repair)
+     - -9.0
+     - -25.9 (extracted, before repair)
+     - 0
+     - 3,137 router violations when stopped
+     - 439.78 x 360.72 um
+   * - `top-signoff-1 <top-signoff-1.rst>`_
+     - ``wred_top``
+     - GDS, then a full sign-off run (SIGNOFF FAIL, six checks)
+     - -2.7 (sign-off)
+     - -2.7
+     - -25.9 (sign-off, FF)
+     - 0
+     - 0 router violations, sign-off DRC clean
+     - 439.78 x 360.72 um, 83.6% utilization with the partitions

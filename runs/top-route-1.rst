@@ -54,3 +54,6 @@ partition's record route-2 gives the reason).
 
 Not run: the end of the ECO stage, GDS, the sign-off run of the top, flat timing across
 the hierarchy on the top's parasitics, and the targets table on the routed top.
+
+The routed database of this run went on to runs top-eco-1 (the ECO, stopped by the router)
+and top-signoff-1 (GDS and the full sign-off run).

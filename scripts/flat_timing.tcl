@@ -1,5 +1,5 @@
 # Flat timing of the top with the partition netlist in its eight places, one corner a session; run by sta from the root.
-# CORNER is slow or fast. TOP_NETLIST, PARTITION_NETLIST, TOP_SPEF and PARTITION_SPEF name the inputs.
+# CORNER is slow or fast. TOP_NETLIST, PARTITION_NETLIST, TOP_SPEF, PARTITION_SPEF and TOP_SDC name the inputs.
 # With NO_PARASITICS=1 and no SPEF, placed netlists can be timed to debug this script, and nothing is judged.
 set ::env(FLOW_DIR) flow
 source flow/platform.tcl
@@ -10,7 +10,7 @@ if {$corner ni {slow fast}} {
 set debug [expr {[info exists ::env(NO_PARASITICS)] && $::env(NO_PARASITICS) eq "1"}]
 set inputs {TOP_NETLIST PARTITION_NETLIST}
 if {!$debug} {
-    lappend inputs TOP_SPEF PARTITION_SPEF
+    lappend inputs TOP_SPEF PARTITION_SPEF TOP_SDC
 }
 foreach name $inputs {
     if {![info exists ::env($name)] || ![file isfile $::env($name)]} {
@@ -50,9 +50,18 @@ if {!$debug} {
 # Constraints of the top
 # Clocks are propagated through the routed trees. The SDC names only the top's ports, and its derates
 # reach the partitions' cells. The SRAMs have only a typical view, so they get the 10% of the partition's SDC.
+# The flow's SDC takes its port budgets from the mean clock arrival of the registers it sees, and in the flat
+# netlist those are mostly the partitions', which moved the reference 25 ps at SS. So the top's sign-off
+# constraints of the corner are read instead (in ns), with the reference pin that sign-off chose.
 set ::env(MODE) func
-set ::clock_tree_built [expr {!$debug}]
-read_sdc flow/constraints/wred_top.sdc
+if {$debug} {
+    set ::clock_tree_built 0
+    read_sdc flow/constraints/wred_top.sdc
+} else {
+    set_cmd_units -time ns
+    read_sdc $::env(TOP_SDC)
+    set_cmd_units -time ps
+}
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram* */fakeregfile*}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram* */fakeregfile*}]
 if {!$debug} {
@@ -109,26 +118,64 @@ if {[string trim $setup_report] ne ""} {
 set side [expr {$corner eq "slow" ? "max" : "min"}]
 set check [expr {$corner eq "slow" ? "setup" : "hold"}]
 # The scan pins are left out of the crossings, so the edge registers' paths show. They stay in the overall worst.
+# The clock pin carries no data path.
 set boundary {}
 foreach pin [get_pins -of_objects $partitions] {
-    if {![string match scan_* [get_property $pin lib_pin_name]]} {
+    set name [get_property $pin lib_pin_name]
+    if {![string match scan_* $name] && $name ne "clk"} {
         lappend boundary $pin
     }
 }
 report_checks -path_delay $side -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
     -digits 1 > $report
-report_checks -path_delay $side -through $boundary -group_path_count 20 -endpoint_path_count 1 \
-    -format full_clock_expanded -digits 1 >> $report
-report_checks -path_delay $side -through $boundary -group_path_count 100 -endpoint_path_count 1 \
-    -format end -digits 1 >> $report
 
-set crossing [lindex [find_timing_paths -path_delay $side -through $boundary -group_path_count 1] 0]
-if {$crossing eq ""} {
-    set crossing_slack none
-    set crossing_path ""
-} else {
-    set crossing_slack [format %.1f [get_property $crossing slack]]
+# Worst crossing, from the slack of each boundary net's leaf pins beyond the edge
+# A path that reaches such a pin has crossed the edge. report_checks -through the 1,200 boundary pins had
+# not ended after 35 minutes at SS. An input's net inside the partition bears the pin's name, and an
+# output's net outside is the pin's own.
+set crossing_slack none
+set crossing_pin ""
+set unmatched {}
+foreach pin $boundary {
+    if {[get_property $pin direction] eq "input"} {
+        set net [get_nets -quiet [get_full_name $pin]]
+    } else {
+        set net [get_nets -quiet -of_objects $pin]
+    }
+    set leaves {}
+    foreach leaf [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        if {![get_property $leaf is_hierarchical]} {
+            lappend leaves $leaf
+        }
+    }
+    if {![llength $leaves]} {
+        lappend unmatched [get_full_name $pin]
+    }
+    foreach leaf $leaves {
+        set slack [get_property $leaf slack_$side]
+        if {![string is double -strict $slack] || abs($slack) > 1e20} {
+            continue
+        }
+        if {$crossing_slack eq "none" || $slack < $crossing_slack} {
+            set crossing_slack $slack
+            set crossing_pin $leaf
+        }
+    }
+}
+puts "boundary: [llength $boundary] pins, [llength $unmatched] without a leaf load beyond the edge"
+if {[llength $unmatched]} {
+    puts "without a leaf load: [lrange $unmatched 0 9]"
+    lappend failures "[llength $unmatched] boundary pins without a leaf load beyond the edge"
+}
+set crossing_path ""
+if {$crossing_pin ne ""} {
+    set crossing [lindex [find_timing_paths -path_delay $side -through $crossing_pin -group_path_count 1] 0]
+    if {$crossing eq ""} {
+        error "no $check path through [get_full_name $crossing_pin], whose slack is $crossing_slack ps"
+    }
     set crossing_path "[get_full_name [get_property $crossing startpoint]] to [get_full_name [get_property $crossing endpoint]]"
+    report_checks -path_delay $side -through $crossing_pin -format full_clock_expanded -digits 1 >> $report
+    set crossing_slack [format %.1f $crossing_slack]
 }
 set worst [worst_slack -$side]
 set total [total_negative_slack -$side]

@@ -31,7 +31,8 @@ xprop-sim:
 	OUT=$(OWN_OUT)/xprop_rtl scripts/xprop_sim.sh rtl $(OWN_DESIGN_JSON)
 	OUT=$(OWN_OUT)/xprop_netlist scripts/xprop_sim.sh netlist $(OWN_PARTITION)/1_synth.v
 
-# Needs signoff's full runs of both levels: build/signoff/NAME/layout/final.v and parasitics/SS.spef, FF.spef
+# Needs signoff's full runs of both levels: build/signoff/NAME/layout/final.v, parasitics/SS.spef and FF.spef,
+# and the top's timing/func/SS/effective.sdc and FF/effective.sdc
 flat-timing:
 	mkdir -p $(OWN_OUT)
 	failed=0; \
@@ -40,6 +41,7 @@ flat-timing:
 		TOP_NETLIST=$(OWN_TOP_SIGNOFF)/layout/final.v TOP_SPEF=$(OWN_TOP_SIGNOFF)/parasitics/$${corner#*:}.spef \
 		PARTITION_NETLIST=$(OWN_PARTITION_SIGNOFF)/layout/final.v \
 		PARTITION_SPEF=$(OWN_PARTITION_SIGNOFF)/parasitics/$${corner#*:}.spef \
+		TOP_SDC=$(OWN_TOP_SIGNOFF)/timing/func/$${corner#*:}/effective.sdc \
 		timeout 3600 sta -no_init -no_splash -threads 4 -exit scripts/flat_timing.tcl \
 		> $(OWN_OUT)/flat_timing_$${corner%:*}.log 2>&1 || failed=1; \
 		grep -E "^(flat |worst path|FLAT|Error)" $(OWN_OUT)/flat_timing_$${corner%:*}.log; \

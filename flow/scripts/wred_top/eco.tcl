@@ -37,16 +37,18 @@ report_worst_slack -min -digits 1
 set before [misses]
 puts "Before the ECO: $before"
 
-# Slew and capacitance misses are repaired too. Their buffers disturbed their neighbours' pin access on
-# the partition (run route-2: the router stopped with DRT-1231 on a pin that no change had touched), so new
-# cells keep one free site on each side when they are legalized.
-set eco_repairs {slew setup hold shift_hold}
+# Repairs are off in this revision, and the routed top stands with its misses. With slew, setup and hold
+# repairs on (62 slew buffers, 299 hold buffers, each new cell one site clear of its neighbours), the router
+# reran the whole top and, 16 minutes into its second pass at 3,137 violations, stopped with DRT-1231 on
+# the scan enable pin of a decision FIFO flop, "no access point" (run top-eco-1). The partition's
+# ECO met the same stop (run route-2). The list holds the kinds to repair: slew setup hold shift_hold.
+set eco_repairs {}
 set repairs 0
 foreach kind $eco_repairs {
     incr repairs [expr {[dict get $before $kind] > 0}]
 }
 if {!$repairs} {
-    puts "Nothing to repair, the routed database stands"
+    puts "Nothing to repair among \"$eco_repairs\", the routed database stands"
     write_db $build/6_eco.odb
     exit
 }
