@@ -37,7 +37,11 @@ them on placement estimates.
 
 The 33 slew misses are long two-pin nets from the south strip to the middle channel, up to
 506 ps against 320 ps: a ``BUFx3`` drives about 174 um of M3 in a channel between columns
-(5.4 kOhm and 34 fF extracted).
+(5.4 kOhm and 34 fF extracted). On the global route's parasitics the same pins read 238 to
+258 ps with about the same wire capacitance (27 to 34 fF), so the estimate's resistance was
+about half the extracted one. The router kept the whole span on M3, the most resistive
+vertical layer in the channel; which layers the global route had given the nets was not read. Buffering such nets by length, not by the estimated slew, would hold
+whichever layer they end on.
 
 Attempts
 --------

@@ -79,13 +79,27 @@ Why each miss stands
   estimate passed.
 - Port skew and clock-pin slew: the region trees were balanced on placement estimates.
 - Equivalence: the scan stitch order at the top.
+
+The run's mutation check drew three survivors among the control mutants. Each was run again
+on a copy of the sign-off's mutated netlist with the full bench (12 runs each, all pass) and
+traced in the RTL. Mutant 105 (``loop_profile_p7`` stuck at 0 in ``u_partition_0``'s
+subscriber engine) needs a profile write followed one slot later by an event on the same
+entry; partition 0 takes only pipe 0, whose ready stays low until a configuration response
+is in its decision FIFO, so its next event comes 12 slots after the write at the earliest
+(counted from the RTL), when the read already sees it. In a copy of the RTL, the same select
+held at 0 in partition 1's subscriber engine, partition 2's VLAN group engine or partition
+3's port engine fails the bench's ``config_state`` test (a profile read after the write
+returns 0 instead of 1). Mutants 94 and 95 (a subscriber bank's read enable,
+``curve_enable``) only add memory reads whose data no output uses.
 - IR drop: the top's grid.
 
 Second run with the pending list
 --------------------------------
 
 ``signoff run signoff/wred_top.toml -j 14 --out build/signoff/wred_top_open``, on the same
-databases with the twenty rows of ``signoff/pending``, had not ended when this record was written.
+databases with the twenty rows of ``signoff/pending``: ``SIGNOFF OPEN wred_top``, 24 checks
+passed (drc in 2,657 s, again with 0 violations) and the same six open, each item on the
+list. It ran no ``--record``.
 
 Own checks
 ----------

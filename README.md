@@ -133,6 +133,10 @@ four-state simulation, flat timing across the hierarchy, and the targets table).
   whose data no output uses (CI's draw), and the read enable in the load condition of the
   VLAN group store's bypass select, which only keeps an unknown bank output out of idle
   slots in four-state simulation (signoff-2). The top's run (top-signoff-1) drew three
-  survivors among the control mutants: a subscriber bank's read enable in
-  `wred_state_store`, and `curve_enable` and `loop_profile_p7` in `wred_level_engine`.
+  more: a subscriber bank's read enable and the curve memory's read enable, which only add
+  reads whose data no output uses, and the profile field's forwarding select in partition
+  0, where no event can follow a configuration write within the nine-slot window, since
+  pipe 0 waits for the response. The same select held at 0 in partition 1, 2 or 3 (one
+  level each, in a copy of the RTL) fails the bench's `config_state` test. The partition's own draw (`designs/wred_partition.json`) is taken in
+  `u_partition_0`, where such configuration hazards cannot be shown at the pins.
 - The final revision with idle decay.
