@@ -40,22 +40,23 @@ The 33 slew misses are long two-pin nets from the south strip to the middle chan
 (5.4 kOhm and 34 fF extracted). On the global route's parasitics the same pins read 238 to
 258 ps with about the same wire capacitance (27 to 34 fF), so the estimate's resistance was
 about half the extracted one. The router kept the whole span on M3, the most resistive
-vertical layer in the channel; which layers the global route had given the nets was not read. Buffering such nets by length, not by the estimated slew, would hold
-whichever layer they end on.
+vertical layer in the channel. Which layers the global route had given the nets was not
+read. Buffering such nets by length, not by the estimated slew, would hold whichever layer
+they end on.
 
 Attempts
 --------
 
 1. Extraction in the ECO's own session, then repair. Extraction drops the router's patches,
-   and the router's first pass stood at 505,984 violations 70% of the way through; it was
+   and the router's first pass stood at 505,984 violations 70% of the way through, and it was
    stopped. The renamed database is now written, and extracted, in a session of its own.
 2. Repair on the renamed database: ``repair_design`` (15% margins) put 62 buffers on 66 nets
-   and resized 2, which cleared the slew misses; ``repair_timing`` resized 7 cells for setup
+   and resized 2, which cleared the slew misses, and ``repair_timing`` resized 7 cells for setup
    (+8.6 ps) and inserted 299 hold buffers (no hold miss left). Each new cell was kept one
    site clear of its neighbours when legalized (361 new, 9 resized, largest move 27.1 um),
    and the wires of 721 nets were removed. The router reran the whole top: its first pass
    took 43 minutes and left 4,051 violations (mostly M2 and M3 spacing, end-of-line and
-   shorts); 16 minutes into the second, at 3,137, it stopped with ``DRT-1231``: pin ``SE``
+   shorts). 16 minutes into the second, at 3,137, it stopped with ``DRT-1231``, pin ``SE``
    of ``u_edge_3.u_decision_fifo.gen_entry[3].word[5]`` has no access point.
 
 The partition's ECO met the same stop (route-2). The top's ECO therefore repairs nothing in

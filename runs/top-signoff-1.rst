@@ -7,7 +7,7 @@ with its repairs off (top-eco-1 gives the reason), the final stage and the GDS. 
 it, on the partition's views and GDS from route-3 and the partition's run signoff-2. The
 run took 39 minutes, 2,341 s of which in drc.
 
-Verdict: ``SIGNOFF FAIL wred_top``, 23 checks passed; equiv, rtl, ir, slack, clocks and
+Verdict: ``SIGNOFF FAIL wred_top``, 23 checks passed. Equiv, rtl, ir, slack, clocks and
 electrical failed. Every failed item is on the pending list (``signoff/pending``), and a
 second full run with that list (``--out build/signoff/wred_top_open``) is recorded below.
 
@@ -15,7 +15,7 @@ Final stage
 -----------
 
 21,099 standard cells of the top's own (10,921 buffers, 4,786 flops, 153 clock gates,
-1,867 inverters, 3,372 logic cells), LVT 38.0%, RVT 61.4%, SLVT 0.7%; 8 partitions. The
+1,867 inverters, 3,372 logic cells), LVT 38.0%, RVT 61.4%, SLVT 0.7%, and 8 partitions. The
 stage's own timing on the extracted top: -7.3 ps setup (TNS -9.0 ps), -25.9 ps hold (TNS
 -1,985 ps), 33 slew misses.
 
@@ -84,7 +84,7 @@ The run's mutation check drew three survivors among the control mutants. Each wa
 on a copy of the sign-off's mutated netlist with the full bench (12 runs each, all pass) and
 traced in the RTL. Mutant 105 (``loop_profile_p7`` stuck at 0 in ``u_partition_0``'s
 subscriber engine) needs a profile write followed one slot later by an event on the same
-entry; partition 0 takes only pipe 0, whose ready stays low until a configuration response
+entry. Partition 0 takes only pipe 0, whose ready stays low until a configuration response
 is in its decision FIFO, so its next event comes 12 slots after the write at the earliest
 (counted from the RTL), when the read already sees it. In a copy of the RTL, the same select
 held at 0 in partition 1's subscriber engine, partition 2's VLAN group engine or partition
@@ -137,12 +137,12 @@ sign-off runs signoff-2 and top-signoff-1:
        top insertion 483.9 to 617.9 ps at SS and 218.7 to 425.3 ps at FF
 
 The flat timing script changed in this run in two ways. It read the flow's SDC, whose port
-budgets count from the register nearest the mean clock arrival; in the flat netlist those
+budgets count from the register nearest the mean clock arrival. In the flat netlist those
 are mostly the partitions' registers, and the reference moved to a partition register 25
 ps later, which read -28.0 ps on the same port path. It now reads the top's sign-off
 constraints for the corner (``timing/func/SS`` and ``FF/effective.sdc``), so its port
 budgets are sign-off's. And ``report_checks -through`` the 1,200 boundary pins had not
-ended after 35 minutes at SS; the worst crossing now comes from the slack of each boundary
+ended after 35 minutes at SS, and the worst crossing now comes from the slack of each boundary
 net's leaf pins beyond the edge, and both corners together took about seven minutes. The check of
 unannotated drivers prints about 4,000 warnings of an object ``NULL`` not found: they come
 from drivers whose output has no net at all (the tree builder's ``clkload`` cells, unused
