@@ -33,3 +33,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# Outline at RTL freeze: 95.04 x 168.48 um from 44% starting utilization, frozen for the final revision
+[[goal]]
+figure = "die_area_um2"
+max = 16013

@@ -61,3 +61,8 @@ min = 1000
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 18
+
+# Outline at RTL freeze: 439.78 x 360.72 um, four columns of two partitions with 12 um channels
+[[goal]]
+figure = "die_area_um2"
+max = 158640
