@@ -69,7 +69,7 @@ place: global_place
 
 cts: place
 	$(STAGE) $(B)/4_cts.stamp $(B)/logs/4_cts.log $(B)/3_2_place.stamp \
-		$(OPEN) $(SDC) flow/scripts/cts.tcl $(wildcard flow/scripts/$(LEVEL)/clock_tree.tcl) -- \
+		$(OPEN) $(SDC) flow/scripts/cts.tcl flow/scripts/scan_order.tcl $(wildcard flow/scripts/$(LEVEL)/clock_tree.tcl) -- \
 		$(OPENROAD) flow/scripts/cts.tcl
 
 global_route: cts
@@ -82,14 +82,9 @@ route: global_route
 		$(OPEN) $(SDC) flow/scripts/route.tcl -- \
 		$(OPENROAD) flow/scripts/route.tcl
 
-# A level with its own ECO script extracts the routed database in a session of its own first.
-ifneq ($(wildcard flow/scripts/$(LEVEL)/eco.tcl),)
-ECO_INPUTS := flow/scripts/$(LEVEL)/eco.tcl flow/scripts/eco_extract.tcl flow/scripts/net_names.tcl
-ECO_RUN := sh -c '$(OPENROAD) flow/scripts/eco_extract.tcl && $(OPENROAD) flow/scripts/$(LEVEL)/eco.tcl'
-else
-ECO_INPUTS := flow/scripts/eco.tcl
-ECO_RUN := $(OPENROAD) flow/scripts/eco.tcl
-endif
+# The ECO extracts the routed database in a session of its own first.
+ECO_INPUTS := flow/scripts/eco.tcl flow/scripts/eco_extract.tcl flow/scripts/net_names.tcl
+ECO_RUN := sh -c '$(OPENROAD) flow/scripts/eco_extract.tcl && $(OPENROAD) flow/scripts/eco.tcl'
 eco: route
 	$(STAGE) $(B)/6_eco.stamp $(B)/logs/6_eco.log $(B)/5_2_route.stamp \
 		$(OPEN) $(SDC) $(ECO_INPUTS) -- \

@@ -47,5 +47,9 @@ set route_setup_margin 5
 # Slews and loads are repaired 15% inside their limits. With none, a net that met the 320 ps slew limit on the
 # global route's estimate read 345 ps after extraction (run route-2).
 set route_slew_margin 15
+# Nets longer than this are buffered at global route. The estimate read 238 to 258 ps on two-pin nets of
+# 174 um on M3 in the top's channels, which extraction put at up to 507 ps (run top-signoff-1). Slew grows
+# with the square of the length, so 100 um keeps such a net near 170 ps.
+set route_max_wire_um 100
 # Detailed routing starts only when setup is within this many ps of being met at global route.
 set route_slack_floor 25

@@ -325,6 +325,10 @@ dict for {inst pin_names} $srams {
         [arrival [$inst findITerm [lindex $pin_names 0]]] $free]
 }
 
+# Scan chains by clock leaf
+source $::env(FLOW_DIR)/scripts/scan_order.tcl
+order_scan_chains $block $scan_chains
+
 # Port budgets from the built tree
 # The SDC is read again, so each port's delay counts from the registers' mean clock arrival.
 set ::clock_tree_built 1

@@ -1,19 +1,20 @@
-# Timing ECO on the routed database, on its extracted parasitics
+# Slew and timing ECO on the routed database, on its extracted parasitics
 # Only new and resized cells move, and only nets whose pins changed are routed again. The final stage
 # extracts and times the result.
-set stage_input 5_2_route
+set stage_input 6_0_eco_input
 source $::env(FLOW_DIR)/scripts/open.tcl
 set block [ord::get_db_block]
 
-# Parasitics extracted after routing, at each corner
-# They are read again after the SDC, since a load set after the SPEF is timed wrongly until then.
+# Parasitics extracted from the routed database, with nets renamed apart from instances
+# (flow/scripts/eco_extract.tcl), at each corner. They are read again after the SDC, since a load set after
+# the SPEF is timed wrongly until then.
 foreach corner $stage_corners {
-    read_spef -corner $corner $build/5_2_route.spef
+    read_spef -corner $corner $build/6_0_eco_input.spef
 }
 set ::clock_tree_built 1
 read_constraints func
 foreach corner $stage_corners {
-    read_spef -corner $corner $build/5_2_route.spef
+    read_spef -corner $corner $build/6_0_eco_input.spef
 }
 
 # Misses in capture, and hold on the chains with the scan enable held high
@@ -34,17 +35,16 @@ report_worst_slack -min -digits 1
 set before [misses]
 puts "Before the ECO: $before"
 
-# Slew and capacitance misses after routing are not repaired here. The buffers that repair them disturb
-# their neighbours' pin access, and the router then stopped (DRT-1231) on a scan enable pin that no change
-# had touched. They stay on the sign-off list.
-set eco_repairs {setup hold shift_hold}
+# Only what misses is repaired, with no margin, since every new cell disturbs its neighbours' pin access
+# and sends the router over the whole level again.
+set eco_repairs {slew setup hold shift_hold}
 set repairs 0
 foreach kind $eco_repairs {
-    incr repairs [dict get $before $kind]
+    incr repairs [expr {[dict get $before $kind] > 0}]
 }
 if {!$repairs} {
-    puts "Nothing to repair, the routed database stands"
-    file copy -force $build/5_2_route.odb $build/6_eco.odb
+    puts "Nothing to repair among \"$eco_repairs\", the routed database stands"
+    write_db $build/6_eco.odb
     exit
 }
 
@@ -69,12 +69,11 @@ foreach net [$block getNets] {
 remove_fillers
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 global_route -start_incremental
-# Only what misses is repaired. Each new cell disturbs its neighbours' pin access, so the margins of the
-# earlier stages are not chased here.
-if {"slew" in $eco_repairs && ([dict get $before slew] || [dict get $before capacitance])} {
-    repair_design
+if {[dict get $before slew] || [dict get $before capacitance]} {
+    repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
 }
 set before [misses]
+puts "After the slew repair: $before"
 if {[dict get $before setup]} {
     repair_timing -setup -setup_margin $route_setup_margin
 }
@@ -87,21 +86,33 @@ if {[dict get $before shift_hold]} {
     set_case_analysis 0 [get_ports scan_enable]
 }
 
-# Legalize new and resized cells only
+# Legalize new and resized cells only, each new cell one site clear of its neighbours
 set locked {}
+set added {}
+set resized 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-            && [$inst getPlacementStatus] eq "PLACED"} {
+    if {![dict exists $masters $name]} {
+        lappend added $inst
+    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+        incr resized
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
+}
+if {[llength $added]} {
+    set new_cells {}
+    foreach inst $added {
+        lappend new_cells [get_cells [$inst getName]]
+    }
+    set_placement_padding -instances $new_cells -left 1 -right 1
 }
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
-puts "ECO cells: [expr {[llength [$block getInsts]] - [llength $locked]}] new or resized"
+puts "ECO cells: [llength $added] new, $resized resized"
 
 # Wires of every net whose pins changed or moved go, and the router takes those nets again
 set changed 0
@@ -118,7 +129,25 @@ foreach net [$block getNets] {
 }
 puts "ECO nets: $changed"
 global_route -end_incremental -congestion_report_file $build/reports/6_eco_congestion.rpt
-detailed_route -output_drc $build/reports/6_eco_drc.rpt -verbose 1
+# A pin that the new cells leave without an access point stops the router (DRT-1231), even on a net that
+# no change touched (runs route-2 and top-eco-1). The wires of that pin's cell go too, and the router
+# runs once more.
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $build/reports/6_eco_drc.rpt -verbose 1} message]
+set log [utl::teeStringEnd]
+if {$failed} {
+    if {![regexp {Pin (\S+)/[^/ ]+ does not have access point} $log -> name]} {
+        error $message
+    }
+    puts "Router stopped at $name, its nets are routed again"
+    foreach iterm [[$block findInst [string map {\\ {}} $name]] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    detailed_route -output_drc $build/reports/6_eco_drc.rpt -verbose 1
+}
 set violations [detailed_route_num_drvs]
 check_antennas -report_file $build/reports/6_eco_antennas.rpt
 filler_placement $fill_cells

@@ -20,7 +20,7 @@ global_route -congestion_iterations 50 -congestion_report_file $build/reports/5_
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
+repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin -max_wire_length $route_max_wire_um
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 1 [get_ports scan_enable]
@@ -34,7 +34,7 @@ global_route -end_incremental -congestion_report_file $build/reports/5_1_congest
 # Rerouting moves some of the long nets across the top's south row, and their drivers, which have no site
 # between the strip and the middle channel, are sized again for the routes they got.
 estimate_parasitics -global_routing
-repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
+repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin -max_wire_length $route_max_wire_um
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_slew.rpt

@@ -3,10 +3,8 @@
 # the scan ports' paths stay short in func mode too. The other flops are split into bands from west to east,
 # and each chain climbs the west half of its band row by row and comes back down the east half.
 # SDFH has only QN, so every chain inverts at each flop; the shift patterns allow for it.
-# At the top, chain c first runs through partition c's four chains, which the RTL links, and then takes the
-# top's flops, from the one nearest the partition's last scan output. The top flop nearest the scan input
-# port goes ahead of the partition, since the port's 550 ps budget leaves too little for the wire to a
-# partition at the east end, while a flop has the whole cycle for it.
+# At the top, chain c first runs through partition c's four chains, which the RTL links to the scan input
+# port, and then takes the top's flops, from the one nearest the partition's last scan output.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set stripe_height 5.4
@@ -44,10 +42,8 @@ proc take_nearest {flops_name point} {
 
 set firsts {}
 set lasts {}
-set leads {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     if {$::env(LEVEL) eq "wred_top"} {
-        lappend leads [take_nearest flops [center_of [[$block findBTerm "scan_in\[$chain\]"] getBBox] $dbu]]
         set start [[[$block findInst u_partition_$chain] findITerm "scan_out\[3\]"] getBBox]
     } else {
         set start [[$block findBTerm "scan_in\[$chain\]"] getBBox]
@@ -103,32 +99,6 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 
     # Scan input through the chain
     if {$::env(LEVEL) eq "wred_top"} {
-        set lead [lindex $leads $chain 2]
-        set partition_input [[$block findInst u_partition_$chain] findITerm "scan_in\[0\]"]
-        set port [port_net $block "scan_in\[$chain\]"]
-        set net [$partition_input getNet]
-        $partition_input disconnect
-
-        # Buffers that placement put on the port's way to the partition go with it
-        while {$net ne $port} {
-            set iterms [$net getITerms]
-            set driver [lindex $iterms 0]
-            if {[llength $iterms] != 1 || [llength [$net getBTerms]] || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-                error "scan_in\[$chain\] reaches u_partition_$chain/scan_in\[0\] through [$net getName], not buffers alone"
-            }
-            set buffer [$driver getInst]
-            set upper [[$buffer findITerm A] getNet]
-            odb::dbInst_destroy $buffer
-            odb::dbNet_destroy $net
-            set net $upper
-        }
-        [$lead findITerm SI] connect $port
-        set lead_output [[$lead findITerm QN] getNet]
-        if {$lead_output eq "NULL"} {
-            set lead_output [odb::dbNet_create $block "[$lead getName]_scan_out"]
-            [$lead findITerm QN] connect $lead_output
-        }
-        $partition_input connect $lead_output
         set previous [[[$block findInst u_partition_$chain] findITerm "scan_out\[3\]"] getNet]
     } else {
         set previous [port_net $block "scan_in\[$chain\]"]
