@@ -253,6 +253,76 @@ The partition's grid ends in M6 straps, which the top joins from M7 straps. The 
 IR-drop budget of 3% per rail is shared out as 1.5% to each level, because their drops add.
 SRAM power is taken as 3.5, 2.5 and 1.5 mW for the 128x64, 256x32 and 64x28 macros.
 
+Top power grid
+~~~~~~~~~~~~~~
+
+Sign-off puts the top's power at 898.5 mW at TT, 111.1 mW for each partition and 9.7 mW for
+the top's own cells. At 0.7 V that is 159 mA a rail for each partition and 1.28 A a rail in
+all. The top's share of the drop budget is 1.5%, or 10.5 mV.
+
+The top's supply pins are its M7 straps, and the chip's grid lands on them from above, so
+sign-off feeds them over their whole length. The top is routed on M1 to M7 and needs no M8 or
+M9. Its drop is therefore made below M7, in the V6 vias down to the partitions' M6 pins and
+along those pins.
+
+Each partition has 31 M6 pins a rail, 0.288 um wide, 92.88 um long and 5.4 um apart, so a pin
+carries 5.12 mA. Every crossing of an M7 strap with a pin gets a via array of 28 cuts (7 by 4
+at a 78 nm pitch), which is 0.29 ohm at 8.2 ohm a cut and drops 1.5 mV at one pin's full
+current. M6 has 0.38 ohm a square, or 1.32 ohm/um along a pin, so each micrometre between the
+point where the current enters a pin and its nearest crossing adds about 6.8 mV.
+
+Sign-off treats a partition as one load and takes its current into the middle of each supply
+pin, which lies on the partition's vertical centre line. With M7 pairs every 10.8 um, the
+nearest strap of a rail was between 0.1 and 3.1 um from that line, depending on the column,
+and the partitions read 1.4 to 14.9 mV. We therefore set the M7 pitch to a tenth of the column
+pitch, 107.04 / 10 = 10.704 um, with one VDD and VSS pair astride the centre line of every
+column. Each strap's centre is then 0.352 um from the line, and every partition reads 3.7 mV.
+The same pitch puts a pair in the middle of each vertical channel. If a partition's current is
+instead spread evenly along its pins, crossings every 10.7 um give
+(5.12 mA / 92.9 um) x 1.32 ohm/um x 10.7\ :sup:`2` / 8 = 1.0 mV along a pin and 0.2 mV in
+the vias, so the pitch also holds for the physical case. The straps stay 0.544 um wide, the
+widest entry of the M7 width table, 0.16 um apart within a pair.
+
+The top's own cells draw 14 mA a rail through the channels' M5 and M6 straps at a 5.4 um
+pitch. Their worst point, and now the top's, is in the west channel beside ``u_partition_0``,
+where cells next to the partition's halo sit about 4 um along the rails from the nearest M5
+strap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - M7 straps
+     - VDD
+     - VSS
+     - worst point
+   * - pairs every 10.8 um
+     - 12.4 mV (1.77%)
+     - 14.9 mV (2.13%)
+     - ``u_partition_0`` and ``u_partition_1``
+   * - pairs every 10.704 um, one on each partition's centre line
+     - 4.3 mV (0.61%)
+     - 4.7 mV (0.67%)
+     - west channel beside ``u_partition_0``
+
+Both rows come from OpenROAD's ``analyze_power_grid`` on the routed top of run
+top-signoff-1, with the top's grid rebuilt by each version of the grid script, and with
+sign-off's power for every instance, its layer resistances and its feed. For the earlier grid
+this gives sign-off's own figures. The maps below show each partition at the drop of its
+supply terminal and the top's cells at their own, with the worst point crossed.
+
+.. figure:: images/top_ir_before.png
+
+   Static drop with M7 pairs every 10.8 um
+
+.. figure:: images/top_ir_after.png
+
+   Static drop with M7 pairs every 10.704 um, one on each partition's centre line
+
+A pair blocks 22 or 23 M7 tracks of 64 nm, its 1.25 um plus the 72 nm spacing to a wide wire
+on each side. That is 12.0% of the M7 tracks in the vertical channels, which hold one pair
+each, and 13.5% over the partitions, where the north row's buses cross the south row. The
+earlier grid took the same share.
+
 Budgets
 -------
 
