@@ -1,15 +1,30 @@
 # Campbell-WRED implementation flow. LEVEL is wred_partition (default) or wred_top.
 
+# REVISION is base (default) or final, the final revision with idle decay, which make builds from the
+# frozen sources with the patches in eco/ applied, in the base revision's outlines.
 LEVEL ?= wred_partition
+REVISION ?= base
 THREADS ?= 8
+ifeq ($(REVISION),final)
+SUFFIX := _final
+SOURCES := final_sources
+DESIGN_JSON_wred_partition ?= designs/wred_partition_final.json
+DESIGN_JSON_wred_top ?= design_final.json
+else ifeq ($(REVISION),base)
+SUFFIX :=
+SOURCES :=
 DESIGN_JSON_wred_partition ?= designs/wred_partition.json
 DESIGN_JSON_wred_top ?= design.json
+else
+$(error REVISION must be base or final)
+endif
 DESIGN_JSON := $(DESIGN_JSON_$(LEVEL))
 
-export LEVEL THREADS
+export LEVEL THREADS REVISION
 export TOP := $(LEVEL)
 export FLOW_DIR := flow
-export BUILD_DIR := build/$(LEVEL)
+export BUILD_DIR := build/$(LEVEL)$(SUFFIX)
+export BLOCK_DIR := build/wred_partition$(SUFFIX)
 export TMPDIR := /tmp
 export STAGE_KEY := $(LEVEL) $(THREADS)
 export RTL_FILES = $(shell python3 flow/scripts/design_files.py $(DESIGN_JSON))
@@ -25,19 +40,19 @@ OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 # placed partition (BLOCK_VIEWS=placed_views), since it does not route.
 BLOCK_VIEWS ?= abstract
 ifeq ($(LEVEL),wred_top)
-BLOCK_STAMP := build/wred_partition/$(if $(filter placed_views,$(BLOCK_VIEWS)),3_3_placed_views,8_abstract).stamp
-BLOCK_GDS_STAMP := build/wred_partition/7_gds.stamp
+BLOCK_STAMP := $(BLOCK_DIR)/$(if $(filter placed_views,$(BLOCK_VIEWS)),3_3_placed_views,8_abstract).stamp
+BLOCK_GDS_STAMP := $(BLOCK_DIR)/7_gds.stamp
 else
 BLOCK_STAMP :=
 BLOCK_GDS_STAMP :=
 endif
 
-.PHONY: handoff all synth floorplan scan pdn global_place place cts global_route route eco final gds abstract placed_views block block_gds signoff check_floorplan check_floorplan_ci ci clean
+.PHONY: final_sources handoff all synth floorplan scan pdn global_place place cts global_route route eco final gds abstract placed_views block block_gds signoff check_floorplan check_floorplan_ci ci clean
 
 all: gds
 
 # Synthesis takes only the file list from the design's JSON, so a change to its bench section leaves it be.
-synth: block
+synth: block $(SOURCES)
 	$(STAGE) $(B)/1_synth.stamp $(B)/logs/1_synth.log flow/scripts/design_files.py $(RTL_FILES) $(BLOCK_STAMP) \
 		$(SETTINGS) flow/scripts/synth.tcl flow/scripts/abc_delay.script flow/scripts/cell_report.py -- \
 		yosys -q -c flow/scripts/synth.tcl -l $(B)/logs/1_synth.yosys.log
@@ -69,8 +84,9 @@ place: global_place
 
 cts: place
 	$(STAGE) $(B)/4_cts.stamp $(B)/logs/4_cts.log $(B)/3_2_place.stamp \
-		$(OPEN) $(SDC) flow/scripts/cts.tcl flow/scripts/scan_order.tcl $(wildcard flow/scripts/$(LEVEL)/clock_tree.tcl) -- \
-		$(OPENROAD) flow/scripts/cts.tcl
+		$(OPEN) $(SDC) flow/scripts/cts.tcl flow/scripts/scan_order.tcl $(wildcard flow/scripts/$(LEVEL)/clock_tree.tcl) \
+		flow/scripts/cts_repair.tcl -- \
+		sh -c '$(OPENROAD) flow/scripts/cts.tcl && $(OPENROAD) flow/scripts/cts_repair.tcl'
 
 global_route: cts
 	$(STAGE) $(B)/5_1_global_route.stamp $(B)/logs/5_1_global_route.log $(B)/4_cts.stamp \
@@ -85,10 +101,18 @@ route: global_route
 # The ECO extracts the routed database in a session of its own first.
 ECO_INPUTS := flow/scripts/eco.tcl flow/scripts/eco_extract.tcl flow/scripts/net_names.tcl
 ECO_RUN := sh -c '$(OPENROAD) flow/scripts/eco_extract.tcl && $(OPENROAD) flow/scripts/eco.tcl'
+ifeq ($(LEVEL)$(SUFFIX),wred_top_final)
+# The final top is the base top as routed, with the final partition's views: its own logic does not change.
+eco: block
+	$(MAKE) eco LEVEL=wred_top REVISION=base
+	$(STAGE) $(B)/6_eco.stamp $(B)/logs/6_eco.log build/wred_top/6_eco.stamp $(BLOCK_STAMP) -- \
+		cp build/wred_top/6_eco.odb $(B)/6_eco.odb
+else
 eco: route
 	$(STAGE) $(B)/6_eco.stamp $(B)/logs/6_eco.log $(B)/5_2_route.stamp \
 		$(OPEN) $(SDC) $(ECO_INPUTS) -- \
 		$(ECO_RUN)
+endif
 
 # Final views, then timing in each mode, one session a mode
 final: eco
@@ -110,8 +134,13 @@ abstract: final
 
 block:
 ifeq ($(LEVEL),wred_top)
-	$(MAKE) $(BLOCK_VIEWS) LEVEL=wred_partition
+	$(MAKE) $(BLOCK_VIEWS) LEVEL=wred_partition REVISION=$(REVISION)
 endif
+
+# Final revision's sources: the frozen RTL, model and bench with the patches in eco/ applied. They are
+# written afresh every time, and the stages that read them go by their content.
+final_sources:
+	scripts/final_sources.sh build/final_src
 
 placed_views: global_place
 	$(STAGE) $(B)/3_3_placed_views.stamp $(B)/logs/3_3_placed_views.log $(B)/3_1_global_place.stamp \
@@ -119,7 +148,7 @@ placed_views: global_place
 		flow/scripts/placed_views.sh
 
 block_gds:
-	$(MAKE) gds LEVEL=wred_partition
+	$(MAKE) gds LEVEL=wred_partition REVISION=$(REVISION)
 
 # Both levels to GDS, then the sign-off runs and the project's own checks. Every step runs even when an
 # earlier one fails, and the target fails at the end if any did.

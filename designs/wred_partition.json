@@ -42,7 +42,7 @@
     ],
     "inc": [],
     "data": [],
-    "instance": "dut.u_partition_0",
+    "instance": "dut.u_partition_1",
     "seconds": 40,
     "plusargs": [
       "+test=workload",

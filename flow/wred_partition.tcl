@@ -13,6 +13,8 @@ set abc_load_ff 3.9
 # The outline is sized for 44% utilization of cells and macros together at an aspect of 1.8.
 set target_utilization 0.44
 set aspect_ratio 1.8
+# Outline at RTL freeze, which the final revision keeps
+set frozen_outline {95.04 168.48}
 set core_margin 1.08
 set outline_step 2.16
 set macro_halo 2.0

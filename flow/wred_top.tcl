@@ -2,12 +2,13 @@
 
 # Hardened blocks inside this level
 set hardened_blocks {wred_partition}
-set block_lefs {build/wred_partition/wred_partition.lef}
-set block_libs {
-    slow build/wred_partition/wred_partition_slow.lib
-    fast build/wred_partition/wred_partition_fast.lib
-    typical build/wred_partition/wred_partition_typical.lib
-}
+# The partition's build folder is the base revision's or the final one's.
+set block_dir $::env(BLOCK_DIR)
+set block_lefs [list $block_dir/wred_partition.lef]
+set block_libs [list \
+    slow $block_dir/wred_partition_slow.lib \
+    fast $block_dir/wred_partition_fast.lib \
+    typical $block_dir/wred_partition_typical.lib]
 
 # Synthesis
 set synth_clock_ps 1000
@@ -35,10 +36,13 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 # Clock gates moved up the tree share a feed buffer with the others within this many um
 set clock_gate_feed_reach 30
+set clock_cluster_diameter_um 40
 set clock_wire_layer M5
 set clock_layers {M4 M7}
 # The top's registers are balanced against the partitions' registers to within this many ps at SS.
 set clock_balance_ps 15
+# The partitions' registers are balanced against each other to within this many ps at SS.
+set partition_balance_ps 6
 set tree_setup_margin 10
 set hold_margin 10
 

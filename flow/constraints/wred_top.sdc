@@ -13,6 +13,15 @@ if {$mode eq "func"} {
     set_case_analysis 0 [get_ports test_mode]
     # Scan enable is held low in func mode, so capture paths are timed through the flops' D pins
     set_case_analysis 0 [get_ports scan_enable]
+    # The partition's timing view keeps the setup and hold checks of its scan inputs, which the low scan
+    # enable disables at the first flop of each chain, and the flow, which times the partitions by that
+    # view, read -99 ps from scan_in[7] across the die (trial at global route). Where the partition is a
+    # view, its scan input checks go in func mode. On the flat layout the case analysis above does it.
+    if {[llength [get_lib_cells -quiet */wred_partition]]} {
+        foreach chain {0 1 2 3} {
+            set_disable_timing -from clk -to "scan_in\[$chain\]" [get_lib_cells */wred_partition]
+        }
+    }
 } else {
     set clock scan_clk
     create_clock -name scan_clk -period 10000 [get_ports scan_clk]

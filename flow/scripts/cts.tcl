@@ -1,5 +1,5 @@
-# Clock tree, clock gates balanced against the free branches, SRAM clocks on its leaves, and setup and hold
-# repair against the tree's port budgets
+# Clock tree, clock gates balanced against the free branches, SRAM clocks on its leaves, and scan chains
+# ordered by leaf
 set stage_input 3_2_place
 source $::env(FLOW_DIR)/scripts/open.tcl
 set block [ord::get_db_block]
@@ -329,45 +329,6 @@ dict for {inst pin_names} $srams {
 source $::env(FLOW_DIR)/scripts/scan_order.tcl
 order_scan_chains $block $scan_chains
 
-# Port budgets from the built tree
-# The SDC is read again, so each port's delay counts from the registers' mean clock arrival.
-set ::clock_tree_built 1
-read_constraints func
-estimate_parasitics -placement
-report_clock_skew -setup -digits 1
-report_clock_skew -hold -digits 1
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-
-# Setup and hold at SS and FF
-repair_design
-repair_timing -setup -setup_margin $tree_setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
-
-# Shift paths
-# The scan enable is held high for a second hold repair, which reaches the chains' scan inputs.
-set_case_analysis 1 [get_ports scan_enable]
-repair_timing -hold -hold_margin $hold_margin
-set_case_analysis 0 [get_ports scan_enable]
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-
-# Reports
-estimate_parasitics -placement
-set report $build/reports/4_cts_timing.rpt
-report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
-    -fields {slew cap fanout} -digits 1 > $report
-report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded \
-    -fields {slew cap fanout} -digits 1 >> $report
-utl::teeFileAppendBegin $report
-report_clock_skew -setup -digits 1
-report_clock_skew -hold -digits 1
-report_worst_slack -max -digits 1
-report_tns -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -min -digits 1
-report_design_area
-utl::teeFileEnd
-
-write_db $build/4_cts.odb
+# The timer's graph does not follow the new scan connections, and repair_design crashed on them (signal
+# 11 in findFlatDbNet), so repair runs in a session of its own on the written database.
+write_db $build/4_1_tree.odb

@@ -13,7 +13,7 @@ foreach flavor $vt_flavors {
 }
 set block_gds {}
 foreach name $hardened_blocks {
-    lappend block_gds [file normalize build/$name/7_final.gds]
+    lappend block_gds [file normalize $block_dir/7_final.gds]
 }
 
 # The kit has no layout for its SRAM macros, so they stay empty cells, as in the stock flow.

@@ -49,7 +49,8 @@ proc clock_region_of {net} {
     }
 }
 
-# A buffer left without loads goes, and so does each buffer above it that is then left without loads
+# A buffer left without loads goes, and so does each buffer above it that is then left without loads.
+# They go through the timer, since repair_design crashed on buffers that the database alone had removed.
 proc remove_unloaded {block net} {
     while {$net ne "NULL" && [llength [$net getITerms]] <= 1 && ![llength [$net getBTerms]]} {
         set driver [driver_of $net]
@@ -58,8 +59,8 @@ proc remove_unloaded {block net} {
         }
         set buffer [$driver getInst]
         set input [[$buffer findITerm A] getNet]
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $net
+        delete_instance [get_cells [$buffer getName]]
+        delete_net [get_nets [$net getName]]
         set net $input
     }
 }
@@ -144,5 +145,24 @@ proc order_scan_chains {block chains} {
         }
         puts "Scan chain $chain: [llength $order] flops of its own"
     }
-    puts "Scan inputs moved: $changed, leaf changes along the chains: $crossings_before before, $crossings_after after"
+
+    # Buffers that placement put on a chain's old links and that drive nothing now
+    set unloaded {}
+    foreach inst [$block getInsts] {
+        set output [$inst findITerm Y]
+        if {[string match BUF* [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"
+                && [[$output getNet] getSigType] ne "CLOCK"
+                && [llength [[$output getNet] getITerms]] == 1 && ![llength [[$output getNet] getBTerms]]} {
+            lappend unloaded [[$output getNet] getName]
+        }
+    }
+    set removed [llength $unloaded]
+    foreach name $unloaded {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+            remove_unloaded $block $net
+        }
+    }
+    puts "Scan inputs moved: $changed, leaf changes along the chains: $crossings_before before, $crossings_after after,\
+        $removed unloaded buffers removed"
 }

@@ -25,9 +25,17 @@ set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
 set core_width [expr {sqrt($core_area / $aspect_ratio)}]
 set die_width [expr {$outline_step * ceil(($core_width + 2 * $core_margin) / $outline_step)}]
 set die_height [expr {$outline_step * ceil(($aspect_ratio * $core_width + 2 * $core_margin) / $outline_step)}]
+puts [format "Cells %.1f um2, macros %.1f um2, outline for the starting utilization %.2f x %.2f um" \
+    $cell_area $macro_area $die_width $die_height]
+
+# The outline frozen at RTL freeze holds both revisions
+if {[info exists frozen_outline]} {
+    lassign $frozen_outline die_width die_height
+    puts [format "Frozen outline %.2f x %.2f um, starting utilization %.1f%%" $die_width $die_height \
+        [expr {100 * ($cell_area + $macro_area) / (($die_width - 2 * $core_margin) * ($die_height - 2 * $core_margin))}]]
+}
 set core_right [expr {$die_width - $core_margin}]
 set core_top [expr {$die_height - $core_margin}]
-puts [format "Cells %.1f um2, macros %.1f um2, outline %.2f x %.2f um" $cell_area $macro_area $die_width $die_height]
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \

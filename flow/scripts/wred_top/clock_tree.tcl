@@ -97,17 +97,28 @@ set net [add_buffer clock_trunk_repeater $trunk_buffer [expr {($root_x + $split_
 set split_net [add_buffer clock_trunk_split $trunk_buffer $split_x $trunk_y $net]
 set column 0
 set region_nets {}
-set block_pins {}
+set block_drivers {}
+set block_driver_offset [expr {3 * [$block getDbUnitsPerMicron]}]
 foreach {west east} $taps x $pair_x {
     set pair_net [add_buffer clock_trunk_pair_$column $trunk_buffer $x $trunk_y $split_net]
     foreach tap [list $west $east] {
         lassign $tap tap_x tap_y lower upper
         set tap_net [add_buffer clock_trunk_tap_$column $trunk_buffer $tap_x $tap_y $pair_net]
+
+        # Each partition's clk pin has a driver of its own beside it, so that the delay that balances it
+        # stays with it, and the two drivers of a column share a feed from the tap that nothing else
+        # loads. On the tap's own net the lower pin lay on the way to the south strip's region driver and
+        # came up to 71 ps after the upper one (run top-signoff-1).
+        set feed_net [add_buffer clock_block_feed_$column $trunk_buffer $tap_x $tap_y $tap_net]
         foreach clock $block_clocks {
             lassign $clock inst pin_name
             if {$inst eq $lower || $inst eq $upper} {
-                [$inst findITerm $pin_name] connect $tap_net
-                lappend block_pins [$inst getName]/$pin_name
+                set iterm [$inst findITerm $pin_name]
+                lassign [center_of [$iterm getBBox]] pin_x pin_y
+                set name clock_block_[string range [$inst getName] [string length u_partition_] end]
+                set block_net [add_buffer $name $trunk_buffer [expr {$pin_x - $block_driver_offset}] $pin_y $feed_net]
+                $iterm connect $block_net
+                dict set block_drivers [$inst getName] $name
             }
         }
 
@@ -141,8 +152,10 @@ foreach inst [$block getInsts] {
         lappend tree_nets [[$inst findITerm GCLK] getNet]
     }
 }
+# Leaves span at most the cluster diameter. Without it a leaf reached a register 80 um from the others
+# in the vertical channel, whose clock pin then read 98 ps of slew at TT (run top-signoff-1).
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
-    -no_insertion_delay -repair_clock_nets -clk_nets [join [lmap net $tree_nets {$net getName}] " "]
+    -sink_clustering_max_diameter $clock_cluster_diameter_um -no_insertion_delay -repair_clock_nets -clk_nets [join [lmap net $tree_nets {$net getName}] " "]
 estimate_parasitics -placement
 
 # Clock gates within each region
@@ -155,11 +168,19 @@ dict for {region region_net} $region_nets {
 detailed_placement
 estimate_parasitics -placement
 
-# Regions against the partitions' registers
+# Long clock wires
+# The south strip's region drivers hang 180 um below their tap, and some moved clock gates' feeds hang far
+# from the net they were moved to. At global route the far ends read up to 356 ps of slew (trial).
+repair_clock_nets -max_wire_length $route_max_wire_um
+detailed_placement
+estimate_parasitics -placement
+
+# Partitions against each other, and regions against the partitions' registers
 # A partition clocks its registers its own tree's latency after its clk pin, which its Liberty view gives
-# as the clock tree path. A region that comes early gets delay buffers at its driver's input, and if any
-# region comes late, every partition pin gets one, until each region's mean at SS is within the balance
-# window of the partitions' registers.
+# as the clock tree path. Delay buffers go at a driver's input and stand beside it. Each round, a partition
+# more than a few ps ahead of the latest gets one, then a region that comes early gets one, and if any
+# region comes late every partition does, until the partitions are within the partition window of each
+# other and each region's mean at SS is within the balance window of the partitions' mean.
 proc liberty_latency {file} {
     set handle [open $file]
     set text [read $handle]
@@ -175,15 +196,31 @@ proc liberty_latency {file} {
     expr {([lindex $values 0] + [lindex $values 1]) / 2}
 }
 
+proc add_delay {block driver_name index} {
+    set driver [$block findInst $driver_name]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $driver_name/A] \
+        -buffer_name clock_delay_$index -net_name clock_delay_$index
+    set delay [[driver_of [[$driver findITerm A] getNet]] getInst]
+    $delay setLocation {*}[$driver getLocation]
+    $delay setPlacementStatus PLACED
+}
+
 set internal [liberty_latency [dict get $block_libs slow]]
 set delays 0
-for {set step 0} {$step < 40} {incr step} {
-    set blocks [mean [lmap clock $block_clocks {
-        expr {[arrival [[lindex $clock 0] findITerm [lindex $clock 1]]] + $internal}
-    }]]
+for {set step 0} {$step < 60} {incr step} {
+    set partitions {}
+    dict for {inst_name driver_name} $block_drivers {
+        dict set partitions $inst_name [expr {[arrival [[$block findInst $inst_name] findITerm clk]] + $internal}]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $partitions]]
+    set blocks [mean [dict values $partitions]]
+    set line [format "Clock arrival at SS, round %d: partition registers" $step]
+    dict for {inst_name value} $partitions {
+        append line [format " %.1f" $value]
+    }
+    append line [format " (mean %.1f), regions" $blocks]
     set early {}
     set late 0
-    set line [format "Clock arrival at SS, round %d: partition registers %.1f ps, regions" $step $blocks]
     dict for {region region_net} $region_nets {
         set registers [mean [flop_arrivals $region_net 1]]
         append line [format " %.1f" $registers]
@@ -194,17 +231,25 @@ for {set step 0} {$step < 40} {incr step} {
         }
     }
     puts "$line ps"
-    if {$late} {
-        foreach pin $block_pins {
-            insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins [list $pin] \
-                -buffer_name clock_delay_$delays -net_name clock_delay_$delays
+    set behind {}
+    dict for {inst_name value} $partitions {
+        if {$value < $latest - $partition_balance_ps} {
+            lappend behind [dict get $block_drivers $inst_name]
+        }
+    }
+    if {[llength $behind]} {
+        foreach driver_name $behind {
+            add_delay $block $driver_name $delays
+            incr delays
+        }
+    } elseif {$late} {
+        foreach driver_name [dict values $block_drivers] {
+            add_delay $block $driver_name $delays
             incr delays
         }
     } elseif {[llength $early]} {
         foreach region $early {
-            set driver [[driver_of [dict get $region_nets $region]] getInst]
-            insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins [list [$driver getName]/A] \
-                -buffer_name clock_delay_$delays -net_name clock_delay_$delays
+            add_delay $block [[[driver_of [dict get $region_nets $region]] getInst] getName] $delays
             incr delays
         }
     } else {
@@ -213,7 +258,7 @@ for {set step 0} {$step < 40} {incr step} {
     detailed_placement
     estimate_parasitics -placement
 }
-if {$late || [llength $early]} {
-    error "regions not within $clock_balance_ps ps of the partitions' registers after $delays delay buffers"
+if {$late || [llength $early] || [llength $behind]} {
+    error "clock not balanced after $delays delay buffers"
 }
-puts "Clock regions balanced with $delays delay buffers"
+puts "Clock balanced with $delays delay buffers"
