@@ -23,7 +23,7 @@ Bench runs are named by their plusargs (``+test=NAME``) in the top-level testben
        that takes no pipeline slot answers before E1 to E6, misses their drops, and a
        register write that takes no slot changes their commits.
      - high
-     - Every configuration operation takes a pipeline slot (the packet's slot plus one on
+     - Every configuration operation takes a pipeline slot (the packet's slot plus two on
        the target pipe), and its response takes that slot's place in pipe 0's decision
        stream.
      - bench ``config_order``: counter read and register write right behind a burst on
@@ -81,7 +81,7 @@ Bench runs are named by their plusargs (``+test=NAME``) in the top-level testben
      - A configuration operation to a busy far partition answers in 20 cycles, because the
        ``intake_hold`` round trip to the top takes six cycles before the bubble starts.
      - medium
-     - The decoder drops the target pipe's ready itself in the cycle after the packet.
+     - The decoder drops the target pipe's ready itself, decoded from pipe 0's pin register.
        The response is at the pins by t + 16.
      - bench ``config_order``: reads of partition 7 while pipe 7 runs at full rate, with
        the response latency measured

@@ -356,13 +356,24 @@ Ordering
 ~~~~~~~~
 
 A packet accepted on pipe 0 in slot ``n`` acts on partition ``p`` exactly as an event
-accepted on pipe ``p`` in slot ``n + 1`` would. Pipe ``p``'s ready is low in the cycle
-before edge ``n + 1``, so no event of pipe ``p`` takes that slot. The response takes the
-place in pipe 0's decision stream that an event of pipe 0 accepted in slot ``n + 1`` would
-take, behind the decision of every pipe-0 event accepted before the packet.
-``pipe0_event_ready`` is low from edge ``n`` until the response has taken that place, so
-only one packet is outstanding at a time. The response is at the pins within 16 cycles of
-the packet's acceptance when ``pipe0_decision_ready`` is high.
+accepted on pipe ``p`` in slot ``n + 2`` would. Pipe ``p``'s ready is low in the cycle
+before edge ``n + 2``, so no event of pipe ``p`` takes that slot. For ``p`` other than 0,
+slot ``n + 1`` is open to pipe ``p`` as usual, and an event accepted there comes before the
+operation. The response takes the place in pipe 0's decision stream that an event of pipe 0
+accepted in slot ``n + 2`` would take, behind the decision of every pipe-0 event accepted
+before the packet. ``pipe0_event_ready`` is low from edge ``n`` until the response has
+taken that place, so only one packet is outstanding at a time. The response is at the pins
+within 16 cycles of the packet's acceptance when ``pipe0_decision_ready`` is high.
+
+As an example, take a read of partition 5 accepted at edge 100 while pipe 5 runs at full
+rate. Pipe 5 accepts events at edges 100 and 101, its ready is low in the cycle before
+edge 102, and it accepts again at edge 103. The read acts in slot 102, after the commits of
+both earlier events and before that of the event from edge 103. A packet for partition 0
+finds slot ``n + 2`` free on pipe 0, since pipe 0 is not ready then.
+
+The operation comes two slots after its packet, not one, because we decode the target
+from pipe 0's pin register rather than from its pins. That way the ready of a pipe across
+the die does not depend on pipe 0's pins in the same cycle.
 
 Response
 ~~~~~~~~
@@ -560,7 +571,7 @@ Where requests meet
      - the later event sees the earlier commit in both decision and commit, also when its
        read meets the earlier write at one SRAM edge (9 slots)
    * - configuration state write and events on the entry
-     - ordered by slot (the packet's slot plus one) like an event
+     - ordered by slot (the packet's slot plus two) like an event
    * - configuration state read and events on the entry
      - returns the state after every earlier slot's commit
    * - curve write and events using the curve

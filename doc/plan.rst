@@ -153,10 +153,14 @@ register computed from the FIFO's free entries less the events in flight, from r
 the partition's ``intake_hold`` and from the configuration decoder, so the pipe runs at full
 rate even if the latency grows to the bound.
 
-The configuration decoder takes kind-2 events out of pipe 0, drops the target pipe's ready
-for the next cycle and sends the operation on the configuration bus so that it reaches the
-partition with that empty slot. The response joins pipe 0's decisions in the place of that
-slot, behind every earlier pipe-0 decision.
+The configuration decoder takes kind-2 events out of pipe 0 and decodes the target from
+pipe 0's pin register. It drops the target pipe's ready for one cycle, from the edge after
+the packet enters the pin register, and sends the operation on the configuration bus
+through two registers so that it reaches the partition with that empty slot, two slots
+after the packet. We decode from the pin register rather than from the pins because the
+ready registers of the far pipes lie up to 400 um away, and a decode at the pins left too
+little of the cycle to reach them. The response joins pipe 0's decisions in the place of
+that slot, behind every earlier pipe-0 decision.
 
 ``rst_n`` is registered at the west edge and reaches every partition through a pipeline of
 fixed depth. Every ready and ``decision_valid`` register is cleared from that first reset

@@ -9,6 +9,7 @@ package wred_model_pkg;
   localparam int COUNTERS = 12;
   localparam int VISIBILITY = 9;
   localparam int DRAW_STEPS = 16;
+  localparam int PACKET_DELAY = 2;
   localparam int MAX_ENTRIES = SUBSCRIBERS;
 
   localparam int KIND_DEQUEUE = 0;
@@ -454,9 +455,10 @@ package wred_model_pkg;
       return partition[pipe].process_event(slot, data);
     endfunction
 
-    // A packet accepted on pipe 0 in slot n acts on its partition in slot n + 1
+    // A packet accepted on pipe 0 in slot n acts on its partition in slot n + 2. Call this only after the
+    // events of slot n + 1, since their commits come first.
     function logic [18:0] accept_packet(longint slot, logic [55:0] data);
-      return partition[int'(data[52:50])].process_config(slot + 1, data[53], data[49:32], data[31:0]);
+      return partition[int'(data[52:50])].process_config(slot + PACKET_DELAY, data[53], data[49:32], data[31:0]);
     endfunction
 
   endclass

@@ -144,6 +144,14 @@ module wred_tb;
   expected_t expected [PIPES][$];
 
   typedef struct {
+    logic [55:0] data;
+    longint      slot;
+    int          index;
+  } held_packet_t;
+
+  held_packet_t held_packets [$];
+
+  typedef struct {
     int subscriber;
     int vlan;
     int port;
@@ -163,6 +171,7 @@ module wred_tb;
   int max_latency;
   int max_response_latency;
   longint blocked_slot [PIPES];
+  longint last_packet_slot;
   bit pipe_live [PIPES];
   bit first_offer_taken [PIPES];
   int responses_pending;
@@ -362,6 +371,8 @@ module wred_tb;
   function automatic bit all_quiet();
     if (!sources_empty())
       return 0;
+    if (held_packets.size() != 0)
+      return 0;
     for (int p = 0; p < PIPES; p++)
       if (generator[p] != GENERATE_NONE || expected[p].size() != 0)
         return 0;
@@ -442,6 +453,8 @@ module wred_tb;
       held_kind[p] = HELD_NONE;
       burst_left[p] = 0;
     end
+    held_packets.delete();
+    last_packet_slot = -1;
     responses_pending = 0;
   endfunction
 
@@ -689,6 +702,7 @@ module wred_tb;
     logic [55:0] data;
     logic [18:0] decision;
     expected_t item;
+    held_packet_t held;
     int latency;
     int target;
     int outstanding;
@@ -714,6 +728,17 @@ module wred_tb;
           || (decision_valid[p] === 1'b1 && $isunknown(decision_data[p])))
         fail($sformatf("pipe %0d ready %b decision_valid %b decision_data %b", p, event_ready[p], decision_valid[p],
                        decision_data[p]));
+
+    // Packets act on their partitions after the events of the slot between
+    while (held_packets.size() > 0 && held_packets[0].slot + PACKET_DELAY <= slot) begin
+      held = held_packets.pop_front();
+      item.decision = model.accept_packet(held.slot, held.data);
+      item.accept_edge = held.slot;
+      item.response = 1;
+      item.seen = 0;
+      item.packet = held.index;
+      expected[0].push_back(item);
+    end
 
     // Quiet from the second edge after a low sample of rst_n
     if (low_two_before)
@@ -778,6 +803,9 @@ module wred_tb;
       // The slot of a configuration operation, and full rate elsewhere
       if (slot == blocked_slot[p] && event_ready[p])
         fail($sformatf("pipe %0d ready in slot %0d, which a configuration operation takes", p, slot));
+      if (p == 0 && event_ready[p] && last_packet_slot >= 0 && slot > last_packet_slot
+          && slot <= last_packet_slot + PACKET_DELAY)
+        fail($sformatf("pipe 0 ready in slot %0d, %0d after a configuration packet", slot, slot - last_packet_slot));
       if (check_full_rate && pipe_live[p] && event_valid[p] && !event_ready[p] && slot != blocked_slot[p]
           && !(p == 0 && (responses_pending > 0 || slot <= last_response_edge + RESPONSE_GRACE)))
         fail($sformatf("pipe %0d not ready at full rate in slot %0d%s", p, slot,
@@ -823,16 +851,12 @@ module wred_tb;
       end
     end
 
-    // The packet acts on its partition in the next slot
+    // The packet takes its partition's slot two edges later, and its response that slot's place on pipe 0
     if (packet_taken) begin
-      item.decision = model.accept_packet(slot, packet);
-      item.accept_edge = slot;
-      item.response = 1;
-      item.seen = 0;
-      item.packet = packets_accepted;
-      expected[0].push_back(item);
+      held_packets.push_back('{packet, slot, packets_accepted});
+      last_packet_slot = slot;
       target = int'(packet[52:50]);
-      blocked_slot[target] = slot + 1;
+      blocked_slot[target] = slot + PACKET_DELAY;
       responses_pending++;
       packet_edge[packets_accepted] = slot;
       packets_accepted++;
@@ -1171,7 +1195,7 @@ module wred_tb;
     endcase
   endfunction
 
-  // One operation in the slot after an enqueue of its partition and before the next one
+  // One operation between two enqueues of its partition, in adjacent slots on pipes 1 to 7
   task automatic between_enqueues(int partition, bit write, logic [17:0] address, logic [31:0] data, int color);
     logic [55:0] first;
     logic [55:0] second;
@@ -1180,10 +1204,11 @@ module wred_tb;
     second = event_word(KIND_ENQUEUE, color, adjacent_entry(LEVEL_SUBSCRIBER), adjacent_entry(LEVEL_VLAN),
                         adjacent_entry(LEVEL_PORT), 64 + random_below(4000));
     wait_ready_pair(0, partition);
+    if (partition != 0)
+      push_idle(partition, PACKET_DELAY - 1);
     adjacent_first.push_back(push_tagged(partition, first));
     adjacent_packet.push_back(write ? write_config(partition, address, data) : read_config(partition, address));
     adjacent_partition.push_back(partition);
-    push_idle(partition, partition == 0 ? 0 : 1);
     adjacent_second.push_back(push_tagged(partition, second));
   endtask
 
@@ -1283,8 +1308,8 @@ module wred_tb;
     // Operations of partitions 1 to 7 took the slot between their events
     for (int i = 0; i < adjacent_packet.size(); i++)
       if (adjacent_partition[i] != 0
-          && (slot_of_tag[adjacent_first[i]] != packet_edge[adjacent_packet[i]]
-              || slot_of_tag[adjacent_second[i]] != packet_edge[adjacent_packet[i]] + 2))
+          && (slot_of_tag[adjacent_first[i]] != packet_edge[adjacent_packet[i]] + PACKET_DELAY - 1
+              || slot_of_tag[adjacent_second[i]] != packet_edge[adjacent_packet[i]] + PACKET_DELAY + 1))
         fail($sformatf("stimulus: operation %0d did not fall between its enqueues", i));
     $display("FIGURE config_response_cycles %0d", max_response_latency);
   endtask
@@ -1328,11 +1353,12 @@ module wred_tb;
         // Profile write, then an event d slots later
         wait_ready_pair(0, level);
         packet_index[level][d][0] = write_config(level, state_address(level, entry, 4), 32'd1);
-        push_idle(level, d + 1);
+        push_idle(level, d + PACKET_DELAY);
         tag_event[level][d][0] = push_tagged(level, level_event(KIND_ENQUEUE, level, level, entry, 64));
 
         // An event, then a read d slots later
         wait_ready_pair(0, level);
+        push_idle(level, PACKET_DELAY - 1);
         tag_event[level][d][1] = push_tagged(level, level_event(KIND_ENQUEUE, 0, level, entry, 64));
         push_idle(0, d - 1);
         packet_index[level][d][1] = read_config(level, state_address(level, entry, 0));
@@ -1340,11 +1366,12 @@ module wred_tb;
         // Occupancy write, then an event
         wait_ready_pair(0, level);
         packet_index[level][d][2] = write_config(level, state_address(level, entry, 0), 32'(300 + 17 * d));
-        push_idle(level, d + 1);
+        push_idle(level, d + PACKET_DELAY);
         tag_event[level][d][2] = push_tagged(level, level_event(KIND_ENQUEUE, 0, level, entry, 64));
 
         // An event, then an average write
         wait_ready_pair(0, level);
+        push_idle(level, PACKET_DELAY - 1);
         tag_event[level][d][3] = push_tagged(level, level_event(KIND_ENQUEUE, 0, level, entry, 64));
         push_idle(0, d - 1);
         packet_index[level][d][3] = write_config(level, state_address(level, entry, 2), 32'h00A_BCDE + 32'(d));
@@ -1391,9 +1418,9 @@ module wred_tb;
       for (int d = 1; d <= 10; d++) begin
         for (int step = 0; step < 4; step++) begin
           if (step == 0 || step == 2)
-            distance = int'(slot_of_tag[tag_event[level][d][step]] - (packet_edge[packet_index[level][d][step]] + 1));
+            distance = int'(slot_of_tag[tag_event[level][d][step]] - (packet_edge[packet_index[level][d][step]] + PACKET_DELAY));
           else
-            distance = int'(packet_edge[packet_index[level][d][step]] + 1 - slot_of_tag[tag_event[level][d][step]]);
+            distance = int'(packet_edge[packet_index[level][d][step]] + PACKET_DELAY - slot_of_tag[tag_event[level][d][step]]);
           if (distance != d)
             fail($sformatf("level %0d step %0d at distance %0d took place %0d slots apart", level, step, d, distance));
         end
@@ -1514,6 +1541,7 @@ module wred_tb;
     for (int level = 1; level <= 3; level++) begin
       wait_ready_pair(0, 4);
       index[level] = write_config(4, curve_address(level, 0, 3), curve_word(level, 0, 0, 0));
+      push_idle(4, PACKET_DELAY - 1);
       tag_before[level] = push_tagged(4, curve_event(level));
       push_idle(4, 1);
       tag_after[level] = push_tagged(4, curve_event(level));
@@ -1521,8 +1549,8 @@ module wred_tb;
     end
     drain();
     for (int level = 1; level <= 3; level++) begin
-      if (slot_of_tag[tag_before[level]] != packet_edge[index[level]]
-          || slot_of_tag[tag_after[level]] != packet_edge[index[level]] + 2)
+      if (slot_of_tag[tag_before[level]] != packet_edge[index[level]] + PACKET_DELAY - 1
+          || slot_of_tag[tag_after[level]] != packet_edge[index[level]] + PACKET_DELAY + 1)
         fail($sformatf("curve write at level %0d not between its events", level));
       if (decision_of_tag[tag_before[level]][2] || !decision_of_tag[tag_after[level]][2]
           || !decision_of_tag[tag_later[level]][2])
@@ -2414,6 +2442,7 @@ module wred_tb;
     max_response_latency = 0;
     responses_pending = 0;
     last_response_edge = -1;
+    last_packet_slot = -1;
     last_progress_edge = 0;
     window_start = -1;
     window_end = -1;

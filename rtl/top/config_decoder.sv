@@ -1,10 +1,11 @@
 // Configuration packet decoder on pipe 0
 //
-// A configuration packet accepted on pipe 0 is removed from that pipe's stream and sent to the
-// partition that it names, one cycle after it sits in the pin register, so that it reaches the
-// partition together with the slot that the decoder emptied by lowering that pipe's ready. The
-// response returns on the partition's response channel and is written into pipe 0's FIFO in the
-// place of that slot's decision. Pipe 0 stays not ready until then, so one packet is outstanding.
+// A configuration packet accepted on pipe 0 is removed from that pipe's stream. While it sits
+// in the pin register it lowers the ready register of the pipe that it names, which leaves that
+// pipe's slot two edges after the packet's empty. The operation passes two request registers so
+// that it reaches the partition together with that empty slot. The response returns on the
+// partition's response channel and is written into pipe 0's FIFO in the place of that slot's
+// decision. Pipe 0 stays not ready until then, so one packet is outstanding.
 
 module config_decoder (
     input  logic             clock,
@@ -14,7 +15,6 @@ module config_decoder (
     // Pipe 0 at the pins and in its pin register
     input  logic             event_valid,
     input  logic [1:0]       event_kind,
-    input  logic [2:0]       event_partition,
     input  logic             event_ready,
     input  logic             pin_valid,
     input  logic [55:0]      pin_data,
@@ -36,6 +36,7 @@ module config_decoder (
 
     logic        packet_accept;
     logic        packet_held;
+    logic [2:0]  packet_target;
     logic        request_pending;
     logic        request_clock;
     logic [2:0]  request_target;
@@ -48,9 +49,11 @@ module config_decoder (
 
     // Packet in the pin register
     assign packet_held = pin_valid && pin_data[55:54] == KIND_CONFIG;
+    assign packet_target = pin_data[52:50];
     assign intake_drop = packet_held;
 
-    // Request register
+    // Request registers. The data register loads only for a packet and holds until the response,
+    // because pipe 0 takes no other packet before it. Only the valid needs the second stage.
     always_ff @(posedge clock) begin
         request_pending <= edge_rst_n && packet_held;
     end
@@ -63,13 +66,13 @@ module config_decoder (
     );
 
     always_ff @(posedge request_clock) begin
-        request_target <= pin_data[52:50];
+        request_target <= packet_target;
         request_data <= {pin_data[53], pin_data[49:0]};
     end
 
-    always_comb begin
+    always_ff @(posedge clock) begin
         for (int partition = 0; partition < 8; partition++) begin
-            request_valid[partition] = request_pending && request_target == 3'(partition);
+            request_valid[partition] <= edge_rst_n && request_pending && request_target == 3'(partition);
         end
     end
 
@@ -94,10 +97,11 @@ module config_decoder (
         response_pending <= edge_rst_n && response_pending_next;
     end
 
-    // Slots for the operation
+    // Slots for the operation. The other pipes decode the pin register, not the pins, because
+    // their ready registers lie up to 400 um away. Pipe 0 blocks itself from the pins.
     always_comb begin
         for (int pipe = 1; pipe < 8; pipe++) begin
-            ready_block[pipe] = packet_accept && event_partition == 3'(pipe);
+            ready_block[pipe] = packet_held && packet_target == 3'(pipe);
         end
         ready_block[0] = response_pending_next;
     end

@@ -23,6 +23,10 @@ module decision_fifo (
     logic [STORE_DEPTH-1:0] write_select;
     logic [STORE_DEPTH-1:0] read_select;
     logic [4:0]             count;
+    logic [4:0]             count_up;
+    logic [4:0]             count_down;
+    (* keep *) logic [4:0]  count_kept;
+    (* keep *) logic [4:0]  count_taken;
     logic                   load;
     logic [18:0]            head;
 
@@ -56,6 +60,15 @@ module decision_fifo (
         end
     end
 
+    // Count after this edge, for either value of load. Only load depends on decision_ready at
+    // the pin, so it comes last and selects between two sums of registered values. The two sums
+    // are kept as nets, because the mapper sees no input delay and would otherwise fold load back
+    // into the adder.
+    assign count_up = count + 5'd1;
+    assign count_down = count - 5'd1;
+    assign count_kept = write_valid ? count_up : count;
+    assign count_taken = write_valid ? count : count_down;
+
     // Selects and count
     always_ff @(posedge clock) begin
         if (!edge_rst_n) begin
@@ -69,7 +82,7 @@ module decision_fifo (
             if (load) begin
                 read_select <= {read_select[STORE_DEPTH-2:0], read_select[STORE_DEPTH-1]};
             end
-            count <= count + 5'(write_valid) - 5'(load);
+            count <= load ? count_taken : count_kept;
         end
     end
 

@@ -53,7 +53,13 @@ module pipe_edge (
     logic        accept;
     logic        release_entry;
     logic [4:0]  outstanding;
+    logic [4:0]  outstanding_up;
+    logic [4:0]  outstanding_down;
     logic [4:0]  outstanding_next;
+    logic        credit_same;
+    logic        credit_up;
+    logic        credit_down;
+    logic        credit;
     logic        return_valid;
     logic [18:0] return_data;
     logic        write_valid;
@@ -90,10 +96,28 @@ module pipe_edge (
         end
     end
 
-    // Credits
+    // Credits. The sums and their limits are formed from the register alone, so that the
+    // handshakes at the pins only select among them.
     assign accept = event_valid && event_ready;
     assign release_entry = decision_valid && decision_ready;
-    assign outstanding_next = outstanding + 5'(accept) - 5'(release_entry);
+    assign outstanding_up = outstanding + 5'd1;
+    assign outstanding_down = outstanding - 5'd1;
+    assign credit_same = outstanding < CREDITS;
+    assign credit_up = outstanding_up < CREDITS;
+    assign credit_down = outstanding_down < CREDITS;
+
+    always_comb begin
+        if (accept == release_entry) begin
+            outstanding_next = outstanding;
+            credit = credit_same;
+        end else if (accept) begin
+            outstanding_next = outstanding_up;
+            credit = credit_up;
+        end else begin
+            outstanding_next = outstanding_down;
+            credit = credit_down;
+        end
+    end
 
     always_ff @(posedge clock) begin
         if (!edge_rst_n) begin
@@ -106,7 +130,7 @@ module pipe_edge (
     // The count includes this edge's transfers, so twenty credits keep the pipe at full rate for
     // any latency up to the 18-cycle bound.
     always_ff @(posedge clock) begin
-        event_ready <= west_rst_n && edge_rst_n && !hold && !ready_block && outstanding_next < CREDITS;
+        event_ready <= west_rst_n && edge_rst_n && !hold && !ready_block && credit;
     end
 
     // No event transfer at an edge where the edge logic is in reset. Like the check below, it is off

@@ -181,7 +181,6 @@ module wred_top (
         .edge_rst_n      (edge_rst_n),
         .event_valid     (event_valid[0]),
         .event_kind      (event_data[0][55:54]),
-        .event_partition (event_data[0][52:50]),
         .event_ready     (event_ready[0]),
         .pin_valid       (pin_valid),
         .pin_data        (pin_data),
