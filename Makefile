@@ -4,7 +4,13 @@
 # frozen sources with the patches in eco/ applied, in the base revision's outlines.
 LEVEL ?= wred_partition
 REVISION ?= base
-THREADS ?= 8
+# Each level's runs repeat exactly at its own thread count. The top, whose detailed routing is the longest
+# stage, takes ten of the machine's fifteen cores, which leaves room for a partition build beside it.
+THREADS_wred_partition := 8
+THREADS_wred_top := 10
+THREADS ?= $(THREADS_$(LEVEL))
+# The count goes to the tools on their command lines and is not exported, so that a level built from
+# another level's target takes its own.
 ifeq ($(REVISION),final)
 SUFFIX := _final
 SOURCES := final_sources
@@ -20,7 +26,7 @@ $(error REVISION must be base or final)
 endif
 DESIGN_JSON := $(DESIGN_JSON_$(LEVEL))
 
-export LEVEL THREADS REVISION
+export LEVEL REVISION
 export TOP := $(LEVEL)
 export FLOW_DIR := flow
 export BUILD_DIR := build/$(LEVEL)$(SUFFIX)
@@ -34,7 +40,7 @@ STAGE := flow/scripts/stage.sh
 SETTINGS := flow/platform.tcl flow/$(LEVEL).tcl
 OPEN := $(SETTINGS) flow/scripts/open.tcl
 SDC := flow/constraints/$(LEVEL).sdc
-OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+OPENROAD := THREADS=$(THREADS) openroad -no_init -no_splash -threads $(THREADS) -exit
 
 # The top is built on the routed partition's views. CI synthesizes the top on views of the globally
 # placed partition (BLOCK_VIEWS=placed_views), since it does not route.
@@ -90,8 +96,8 @@ cts: place
 
 global_route: cts
 	$(STAGE) $(B)/5_1_global_route.stamp $(B)/logs/5_1_global_route.log $(B)/4_cts.stamp \
-		$(OPEN) $(SDC) flow/scripts/global_route.tcl -- \
-		$(OPENROAD) flow/scripts/global_route.tcl
+		$(OPEN) $(SDC) flow/scripts/global_route.tcl $(wildcard flow/scripts/$(LEVEL)/global_route.tcl) -- \
+		$(OPENROAD) $(firstword $(wildcard flow/scripts/$(LEVEL)/global_route.tcl) flow/scripts/global_route.tcl)
 
 route: global_route
 	$(STAGE) $(B)/5_2_route.stamp $(B)/logs/5_2_route.log $(B)/5_1_global_route.stamp \
@@ -130,7 +136,7 @@ gds: final $(if $(BLOCK_STAMP),block_gds)
 abstract: final
 	$(STAGE) $(B)/8_abstract.stamp $(B)/logs/8_abstract.log $(B)/7_final.stamp \
 		$(OPEN) $(SDC) flow/scripts/abstract.sh flow/scripts/abstract.tcl -- \
-		flow/scripts/abstract.sh
+		THREADS=$(THREADS) flow/scripts/abstract.sh
 
 block:
 ifeq ($(LEVEL),wred_top)
@@ -145,29 +151,36 @@ final_sources:
 placed_views: global_place
 	$(STAGE) $(B)/3_3_placed_views.stamp $(B)/logs/3_3_placed_views.log $(B)/3_1_global_place.stamp \
 		$(OPEN) $(SDC) flow/scripts/placed_views.sh flow/scripts/placed_views.tcl -- \
-		flow/scripts/placed_views.sh
+		THREADS=$(THREADS) flow/scripts/placed_views.sh
 
 block_gds:
 	$(MAKE) gds LEVEL=wred_partition REVISION=$(REVISION)
 
-# Both levels to GDS, then the sign-off runs and the project's own checks. Every step runs even when an
-# earlier one fails, and the target fails at the end if any did.
+# Both levels of both revisions to GDS, then the sign-off runs and the project's own checks. Every step
+# runs even when an earlier one fails, and the target fails at the end if any did.
 SIGNOFF_JOBS ?= 4
 signoff:
 	$(MAKE) gds abstract LEVEL=wred_partition
 	$(MAKE) gds LEVEL=wred_top
+	$(MAKE) gds abstract LEVEL=wred_partition REVISION=final
+	$(MAKE) gds LEVEL=wred_top REVISION=final
 	failed=0; \
-	signoff run signoff/wred_partition.toml -j $(SIGNOFF_JOBS) --out build/signoff/wred_partition || failed=1; \
-	signoff run signoff/wred_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/wred_top || failed=1; \
+	for config in wred_partition wred_top wred_partition_final wred_top_final; do \
+		signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) --out build/signoff/$$config || failed=1; \
+	done; \
 	$(MAKE) own-checks || failed=1; \
+	$(MAKE) own-checks OWN_PARTITION=build/wred_partition_final OWN_TOP=build/wred_top_final \
+		OWN_DESIGN_JSON=design_final.json OWN_START_LIMIT=48 || failed=1; \
 	exit $$failed
 
 -include scripts/signoff.mk
 
-# Hand-off views of both levels
+# Hand-off views of both levels of both revisions
 handoff:
 	$(MAKE) gds abstract LEVEL=wred_partition
 	$(MAKE) gds abstract LEVEL=wred_top
+	$(MAKE) gds abstract LEVEL=wred_partition REVISION=final
+	$(MAKE) gds abstract LEVEL=wred_top REVISION=final
 	scripts/handoff.sh
 
 # Floorplan and scan targets on the placed design, or on the checkpoint in CHECK_STAGE as it stands
