@@ -40,7 +40,7 @@ STAGE := flow/scripts/stage.sh
 SETTINGS := flow/platform.tcl flow/$(LEVEL).tcl
 OPEN := $(SETTINGS) flow/scripts/open.tcl
 SDC := flow/constraints/$(LEVEL).sdc
-OPENROAD := THREADS=$(THREADS) openroad -no_init -no_splash -threads $(THREADS) -exit
+OPENROAD := env THREADS=$(THREADS) openroad -no_init -no_splash -threads $(THREADS) -exit
 
 # The top is built on the routed partition's views. CI synthesizes the top on views of the globally
 # placed partition (BLOCK_VIEWS=placed_views), since it does not route.
@@ -136,7 +136,7 @@ gds: final $(if $(BLOCK_STAMP),block_gds)
 abstract: final
 	$(STAGE) $(B)/8_abstract.stamp $(B)/logs/8_abstract.log $(B)/7_final.stamp \
 		$(OPEN) $(SDC) flow/scripts/abstract.sh flow/scripts/abstract.tcl -- \
-		THREADS=$(THREADS) flow/scripts/abstract.sh
+		env THREADS=$(THREADS) flow/scripts/abstract.sh
 
 block:
 ifeq ($(LEVEL),wred_top)
@@ -151,7 +151,7 @@ final_sources:
 placed_views: global_place
 	$(STAGE) $(B)/3_3_placed_views.stamp $(B)/logs/3_3_placed_views.log $(B)/3_1_global_place.stamp \
 		$(OPEN) $(SDC) flow/scripts/placed_views.sh flow/scripts/placed_views.tcl -- \
-		THREADS=$(THREADS) flow/scripts/placed_views.sh
+		env THREADS=$(THREADS) flow/scripts/placed_views.sh
 
 block_gds:
 	$(MAKE) gds LEVEL=wred_partition REVISION=$(REVISION)
