@@ -117,3 +117,21 @@ reach the stage that measures them.
      - 0
      - 0 router violations, sign-off DRC clean
      - 439.78 x 360.72 um, 83.6% utilization with the partitions
+   * - `top-trial-1 <top-trial-1.rst>`_
+     - ``wred_top``
+     - global route, five trials on route-3's views
+     - +6.1 (global route, last trial)
+     - 0
+     - +9.9 (global route)
+     - 0
+     -
+     - 439.78 x 360.72 um
+   * - `route-4 <route-4.rst>`_, `signoff-3 <signoff-3.rst>`_
+     - ``wred_partition``
+     - GDS and views, then a full sign-off run (SIGNOFF PASS)
+     - +23.3 (extracted), +23.3 (sign-off)
+     - 0
+     - +1.8 (sign-off)
+     - 0
+     - 0 router violations, sign-off DRC clean
+     - 95.04 x 168.48 um, 46.02% utilization
