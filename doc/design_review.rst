@@ -5,7 +5,8 @@ The plan was reviewed before any design work, by working concrete cases through 
 against the requirements alone. Each finding below is a case that the first plan got
 wrong, with the fix that the plan and the specification took and the test or run that
 covers it. R12 to R14 came from a second review of the plan, after the first full
-pass of both levels.
+pass of both levels. R15 to R19 came from the review of the final revision's plan and
+close R10.
 Bench runs are named by their plusargs (``+test=NAME``) in the top-level testbench
 ``wred_tb``.
 
@@ -96,9 +97,12 @@ Bench runs are named by their plusargs (``+test=NAME``) in the top-level testben
      - In the final revision, an entry empties with stamp S and is enqueued 1,030
        intervals later: the design computes 6 halvings, the requirement 15.
      - medium
-     - The final revision's plan is reviewed again before its RTL and decides the refresh.
-     - final revision's bench: idle times of 14, 15, 1,023, 1,024 and 1,030 intervals
-       (not written yet)
+     - A scrub in idle slots sets the stamp of every entry empty for 15 intervals or more
+       to ``now`` - 15, and the queue manager must leave at least 1,024 idle slots in every
+       1,000 intervals on each pipe. R15 to R18 cover the scrub and the stamp.
+     - final revision's bench ``decay_idle``: idle times of 14, 15, 1,023, 1,024 and 1,030
+       intervals at each level, with the scrub (14, 15, 15, 15 and 15 halvings) and with
+       the pipe starved of idle slots (14, 15, 15, 0 and 6 halvings)
    * - R11
      - A seed of zero keeps every draw at 0, so every enqueue above the minimum is dropped.
      - medium
@@ -139,6 +143,58 @@ Bench runs are named by their plusargs (``+test=NAME``) in the top-level testben
      - bench ``reset``: events offered in the first two cycles of long and one-cycle
        pulses, and an assertion in the edge pipeline that no event is taken while its
        edge logic is in reset
+   * - R15
+     - Port 3 is empty since interval 100. A scrub in interval 105 writes the word back
+       with stamp 100, and enqueue B three slots later forwards it, gets only the 0-or-1
+       shift allowed for forwarded words, and commits average A instead of A/32.
+     - high
+     - Younger operations leave scrubs out of their hazard match and start from an older
+       operation's commit or from the read, whose path applies the full shift. An
+       operation in the eight slots after a scrub cancels the scrub.
+     - final revision's bench ``decay_hazard``: enqueues on empty entries 1 to 10 slots
+       after their scrub, aged 5 and 20 intervals, at each level; clamped dequeues,
+       profile writes and stamp reads 1 to 10 slots after a scrub that restamps, with the
+       stamp read back before the next scrub of the entry
+   * - R16
+     - The decay's 8% of cells on a base partition at 46.75% routed (21 points of it
+       macros) gives about 48.8%.
+     - high
+     - Both figures are measured routed by the same script. The base must be at or below
+       45.5% for the final revision to stay at or below 48%, and the decay's budget is
+       about 2,000 cells.
+     - partition utilization row of the own targets (``make own-checks``) on the routed
+       base and final partitions
+   * - R17
+     - Subscriber 77 empties in interval 200 with a high average. A profile write in
+       interval 300 restamps it, so an enqueue in interval 302 halves only twice and is
+       dropped instead of accepted.
+     - medium
+     - The stamp is written only when a dequeue empties the entry, an enqueue finds it
+       empty, or a configuration write sets its occupancy or average. A source that keeps
+       an old stamp, one slot before an enqueue, gets the full shift computed a cycle
+       ahead, off the commit loop.
+     - final revision's bench ``decay_hazard``: a profile write or a clamped dequeue on an
+       entry empty for 6 intervals, then an enqueue 1 to 10 slots later; ``decay_idle``:
+       the same 100 intervals after the entry emptied (15 halvings)
+   * - R18
+     - An enqueue three slots before an interval end decays by 5 at P2 and stamps 46 at
+       P8, so the entry is halved 9 times in 10 idle intervals.
+     - medium
+     - The intake samples ``now`` once per slot and the operation carries it. Every use
+       takes that value, a read of the interval number too.
+     - final revision's bench ``decay_hazard``: enqueues on entries stamped one interval
+       earlier in the last ten slots before an interval end and the first ten after it;
+       ``decay_interval``: the interval number read in the last slot of an interval and
+       the first slot of a later one, at ``k`` = 0 to 3
+   * - R19
+     - Event A in slot a and event B on the same subscriber in slot a + 9: B's read takes
+       A's P9 word, so B's decision includes A's commit, against a ten-slot rule. The port
+       flops disagree unless they are bypassed too.
+     - medium
+     - The rule is nine slots at every level, and the port read has the same P9 bypass as
+       the banks (R12).
+     - bench ``hazard`` in both revisions: one entry at distances 8, 9 and 10 at each
+       level
 
 Found sound
 -----------

@@ -9,10 +9,10 @@ specification (Campbell-WRED interface).
 Views
 -----
 
-``make handoff`` builds the views of both levels from a clean checkout into
-``build/handoff/``. The top's views are the ones that the chip uses. The partition's are
-delivered because the top's timing view does not cover paths inside a partition, and a
-flat run needs both netlists.
+``make handoff`` builds the views of both levels of both revisions from a clean checkout
+into ``build/handoff/base/`` and ``build/handoff/final/``. The top's views are the ones that
+the chip uses. The partition's are delivered because the top's timing view does not cover
+paths inside a partition, and a flat run needs both netlists.
 
 .. list-table::
    :header-rows: 1
@@ -30,12 +30,20 @@ flat run needs both netlists.
    * - parasitics, for every corner, since the kit has one set of extraction rules
      - ``LEVEL.spef``
    * - constraints by mode
-     - ``LEVEL.sdc``, read with ``MODE`` set to ``func`` or ``shift``
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
    * - pin list
      - ``LEVEL_pins.csv`` (name, direction, edge, layer, position)
 
 Each revision (base, and final with idle decay) has its own set. The outlines and pins of
-the two revisions are the same.
+the two revisions are the same, and the top's own cells stand in the same places, so the
+final revision drops into the base revision's slot on the chip.
+
+The timing views are of func mode. A partition's view keeps setup and hold checks on its
+scan inputs, which the low scan enable disables at the first flop of each chain, so a run
+that times the top on the partition's views should drop them in func mode, as the top's
+own constraints do where a partition is a view. The SRAMs' timing and power are the kit's
+estimates (typical view only, derated by 10% at every corner), so every figure that
+involves an SRAM is an estimate.
 
 Placement and power
 -------------------

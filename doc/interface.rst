@@ -488,6 +488,17 @@ Registers
      - read, write
      - 0xC0DE
      - as above
+   * - 0x05
+     - decay interval (final revision only)
+     - read, write
+     - 0
+     - ``k`` in [3:0], intervals of 2^(8 + ``k``) slots from the next interval end;
+       [15:4] read as zero
+   * - 0x06
+     - interval number (final revision only)
+     - read
+     - 0
+     - ``now`` of the read's own slot in [9:0]; [15:10] read as zero
    * - 0x10 + 2k
      - counter k, low
      - read, write
@@ -653,3 +664,176 @@ Its response leaves on ``config_response_valid`` in the cycle in which that slot
 decision would have left on ``decision_valid``. ``intake_hold`` is 1 out of reset and
 falls when the sweep is done. A partition with ``intake_hold`` high ignores
 ``event_valid`` and ``config_request_valid``.
+
+Final revision: idle decay
+--------------------------
+
+The final revision adds idle decay at all three levels. An entry that stays empty loses
+half of its average for every interval that it stays empty, up to 15 halvings, and the
+loss is applied when the next enqueue finds it. A subscriber that comes back after a quiet
+spell is therefore judged on a low average. The pins, the latency, the visibility rule and
+everything else above hold in the final revision too, except where this section says
+otherwise. In the base revision registers 0x05 and 0x06 are errors and state field 5 reads
+as zero.
+
+Intervals
+~~~~~~~~~
+
+Each partition divides time into intervals of 2^(8 + ``k``) slots, where ``k`` is
+register 0x05 (0 to 15). An interval is therefore 256 slots at ``k`` = 0 and 8,388,608
+slots (8.4 ms) at ``k`` = 15. Here every cycle is a slot, whether it carries an event, a
+configuration operation or nothing. Each interval has a 10-bit number ``now``, which goes
+up by one at every interval end and wraps from 1,023 to 0. An operation uses the ``now``
+of its own slot for everything: its idle count, the stamp it writes and a read of
+register 0x06. The eight partitions start counting in the same slot after a reset, so
+partitions that have had the same values of ``k`` have the same ``now`` in every slot.
+
+A write of register 0x05 does not change the interval in progress. That interval keeps its
+length and the new ``k`` applies from the next interval end, so the first interval with the
+new ``k`` is 2^(8 + ``k``) slots long like every later one. When the write's slot is
+among the last 16 slots of an interval, the new ``k`` may apply from the end after that
+instead. A read of 0x05 returns the value last written, at once. Stamps are not rescaled,
+so an idle count that spans a change of ``k`` counts intervals of both lengths.
+
+Stamp
+~~~~~
+
+Every entry has a 10-bit stamp, the interval number at which it last emptied or was last
+decayed. Subscriber and VLAN group entries keep it in bits [63:54] of their word, the bits
+that the base revision keeps at zero, and each port keeps it in 10 more bits of its flops.
+State field 5 reads the stamp at every level, zero-extended, and leaves the holding
+register alone. A write of field 5 is still an error.
+
+The stamp is written with the slot's ``now`` in three cases only:
+
+- a dequeue takes the occupancy from above zero to zero,
+- an enqueue finds the occupancy at zero, whatever its length and decision,
+- a configuration write of field 0 (occupancy) or field 2 (average), whatever the value.
+
+Every other commit keeps the stamp. That includes an enqueue that finds the entry occupied,
+a dequeue on an empty entry (clamped or of length zero) and a profile write (field 4). A
+configuration read never changes a stamp.
+
+Decay
+~~~~~
+
+An enqueue that finds the occupancy of an entry at zero computes its idle count::
+
+    elapsed = (now - stamp) mod 1024
+
+and shifts the average right by min(15, ``elapsed``) places, truncating. The level's
+decision and its commit both use the shifted average. The curve gets its scaled average
+``a`` from it, and the commit of `Commits`_ starts from it. The commit then writes ``now``
+into the stamp. An enqueue that finds the occupancy above zero does not decay, and a
+dequeue never changes the average.
+
+The decision and the commit apply this rule each to the state that it starts from. The
+decision takes the word as read under the visibility rule, with the commits of slots
+``s - 9`` and older, and decays it when that word's occupancy is zero, by that word's
+stamp. The commit takes the exact state left by every earlier slot and decays it when that
+state's occupancy is zero, by that state's stamp. Within eight slots of another commit on
+the entry the two can differ, as averages do in the base revision. A read of field 2
+returns the stored average, never a decayed one.
+
+Examples, all at the subscriber level with weight shift 2:
+
+- Subscriber 77 empties in interval 200 with average 0x0C0_0000 (``a`` = 192). An enqueue
+  in interval 203 finds it empty, so ``elapsed`` is 3 and the average becomes 0x018_0000
+  (``a`` = 24) for the curve. The commit gives 0x018_0000 - 0x006_0000 = 0x012_0000 and
+  stamp 203, and the occupancy grows by the packet's units if it is accepted.
+- Had subscriber 77 instead stayed empty and taken a profile write in interval 300, it
+  would have kept stamp 200. An enqueue in interval 302 then has ``elapsed`` 102 and
+  halves 15 times, to 0x000_0180.
+- An entry with stamp 1,020 that is enqueued in interval 3 has ``elapsed``
+  (3 - 1,020) mod 1,024 = 7.
+- Subscriber 40 is empty with stamp 41. An enqueue of length zero in the last slot of
+  interval 41 leaves it empty with stamp 41, and an enqueue three slots later, in
+  interval 42, commits from that state and halves once. Its decision still
+  uses the word from before the first enqueue, with that word's own stamp.
+
+Scrub
+~~~~~
+
+With 10 bits the idle count would wrap after 1,024 intervals: an entry that stayed empty
+for 1,030 intervals would halve 6 times instead of 15. Each partition therefore refreshes
+the stamps of long-empty entries in its idle slots.
+
+A slot is idle on partition ``p`` when no event of pipe ``p`` was accepted in it and no
+configuration operation acts on ``p`` in it. The slot in which pipe 0 accepts a
+configuration packet is idle on partition 0, like the slots in which pipe 0's ready is
+low. Rejected events and operations with an error take their slots, which are not idle.
+In every idle slot the partition issues a scrub with index ``j``, which covers subscriber
+``j`` mod ``SUBSCRIBERS``, VLAN group ``j`` mod 128 and port ``j`` mod 16. ``j`` is 0 in
+the first slot after the reset sweep, which is idle, and goes up by one in every idle
+slot, wrapping from 1,023 to 0.
+
+A scrub takes each of its three entries in the state left by every earlier slot. When the
+occupancy is zero and ``elapsed`` is 15 or more, it sets the stamp to
+(``now`` - 15) mod 1024, which keeps ``elapsed`` at 15 or more for another 1,008
+intervals. Otherwise it leaves the entry unchanged. A scrub gives no decision, counts
+nothing and does not advance the draws. Apart from field 5 it has no effect that the pins
+can show while the idle slots keep up.
+
+An operation on the entry in the eight slots after a scrub does not see the scrub's stamp.
+It starts from the state as it was before the scrub, and a read returns that state. An
+event without an error that names the entry, or a state write without an error, also
+cancels the scrub: afterwards the entry holds what the operation leaves, as if there had
+been no scrub. After a profile write or a dequeue on an empty entry in those eight slots,
+the entry therefore keeps its stamp from before the scrub until the next round. A read
+commits nothing, so it leaves the scrub in place, and so do rejected events and operations
+with an error. An operation nine or more slots after the scrub starts from the scrubbed
+state. The halvings of an enqueue are the same either way, because both stamps give
+``elapsed`` of 15 or more.
+
+Integration rule
+~~~~~~~~~~~~~~~~
+
+A round of scrubs takes 1,024 idle slots. The queue manager must leave at least 1,024 idle
+slots in every 1,000 consecutive intervals on each pipe, not counting the slots that
+configuration takes. A pipe at its line rate always does. An enqueue and a dequeue for
+every minimum frame of 84 bytes on the wire at 200 Gb/s is 0.595 events per slot, so more
+than 40% of the slots are idle, and 1,000 intervals are at least 256,000 slots.
+
+When a pipe leaves fewer idle slots, the idle count wraps. An entry whose stamp was last
+written ``m`` intervals before an enqueue that finds it empty halves
+min(15, ``m`` mod 1024) times. After 1,023 intervals that is 15 halvings, after 1,024 it is
+none, and after 1,030 it is 6.
+
+Intervals after reset
+~~~~~~~~~~~~~~~~~~~~~
+
+Reset sets ``now``, ``k`` and ``j`` to zero, and the sweep writes zero stamps with the rest
+of the state. The slot count stays at zero during the sweep. Interval 0 begins with the
+partition's first slot after the sweep, which is also the idle slot of the first scrub.
+That slot comes a fixed number of slots before the first slot in which ``event_ready`` is
+high after the reset, the same number after every reset and in every partition. This
+interface does not give the number. Software that needs the phase of the intervals reads
+register 0x06, whose value changes in the first slot of each interval.
+
+Where requests meet in the final revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - an enqueue on an empty entry near an interval end
+     - uses the ``now`` of its own slot for its idle count and its stamp
+   * - events or state writes on one empty entry across an interval end, 1 to 10 slots
+       apart
+     - the later commit starts from the stamp that the earlier one left, and when that
+       is the earlier slot's ``now``, the later enqueue halves once
+   * - a profile write or a dequeue on an empty entry, then an enqueue 1 or more slots later
+     - the enqueue halves by the idle count since the stamp that both kept
+   * - a scrub and an event or state write on the entry 1 to 8 slots later
+     - the operation cancels the scrub and acts on the state from before it
+   * - a scrub and a state read of the entry 1 to 8 slots later
+     - the read returns the state from before the scrub, and the scrub stays
+   * - a scrub and an operation on the entry 9 or more slots later
+     - the operation starts from the scrubbed state
+   * - a write of register 0x05 and an interval end
+     - the interval in progress keeps its length, and the new ``k`` applies from the
+       next end, or from the one after when the write is in the last 16 slots
+   * - a read of register 0x06 and an interval end
+     - the read returns the ``now`` of its own slot

@@ -199,11 +199,15 @@ partition's ``clk`` pin, at the middle of its west edge, so that both rows see t
 distance. The clock mux drives only the trunk's first buffer beside it. Each column's tap
 also drives two regions of the top's own registers, the middle channel above the column
 and the south strip below it, and each region gets a tree of its own from a driver placed
-among its registers. No top register therefore hangs on a tree that spans the die. A
-region that comes early is delayed at its driver, and the partitions' pins are delayed
-when a region comes late, until every region's mean arrival at SS is within 15 ps of the
-partitions' registers (the pin's arrival plus the tree latency of the partition's timing
-view). SRAM clock pins join the partition's register tree.
+among its registers. No top register therefore hangs on a tree that spans the die. Each
+partition's ``clk`` pin has a driver of its own beside it, and the two drivers of a column
+share a feed from the tap that nothing else loads, so the lower pin does not sit on the
+south region's wire. Long clock wires get repeaters (100 um at most). A partition more than
+6 ps ahead of the latest is delayed at its driver, a region that comes early is delayed at
+its driver, and every partition is delayed when a region comes late, until the partitions'
+registers (the pin's arrival plus the tree latency of the partition's timing view) are
+within 6 ps of each other and every region's mean arrival at SS is within 15 ps of theirs.
+SRAM clock pins join the partition's register tree.
 
 Scan
 ----
@@ -214,6 +218,14 @@ partition ``c``'s four chains and then through a share of the top's own register
 ``scan_enable`` and ``test_mode`` are buffered nets from the pins and are never registered,
 because a registered scan enable would follow the shifted data. Clock gates are the kit's
 ICG cells, behind the ``clock_gate`` wrapper, with SE on ``scan_enable``.
+
+The chains are stitched by location after global placement, and ordered again once the
+clock tree is built. Each chain keeps its flops, its first flop (nearest its scan input, or
+at the top nearest the partition's last scan output) and its last (nearest its scan
+output), and takes the others region by region and leaf by leaf. A shift from a flop to
+the next one on the same leaf has no skew to cover, so the chains need few hold buffers:
+the partition's scan inputs took 174 instead of 1,742 (run route-4). The top's scan input
+ports drive the partitions' first chains directly, as the RTL has it.
 
 Floorplan
 ---------
@@ -227,7 +239,8 @@ standard cells, with the flops counted at the size of their scan versions. At a 
 utilization of 44% of cells and macros together and an aspect of 1.8, that gives
 (3,321 + 3,318) / 0.44 = 15,088 um2 of core. Rounded up to the row and track grid with the
 core margin, the outline is 95.04 by 168.48 um (1.77:1), routed on M1 to M6 with its power
-pins on M6. It was 41% full at the floorplan and 44% after placement and its repairs (run
+pins on M6. That outline was frozen at RTL freeze and is now a setting of the flow, for
+both revisions. It was 41% full at the floorplan and 44% after placement and its repairs (run
 route-3). The final revision adds about 8% of cell area, about 270 um2, which stays below
 48% at the same point. Before the bypass the outline was 95.04 by 166.32 um.
 
@@ -357,3 +370,256 @@ ready and valid registers from the west-edge register (review rows R12 to R14). 
 change to it needs a reason from a report, a review or a failing test, and the final
 revision with idle decay comes as a patch in ``eco/`` that is applied to a copy. The frozen
 outlines are 95.04 by 168.48 um for the partition and 439.78 by 360.72 um for the top.
+
+Final revision
+--------------
+
+The final revision adds idle decay at all three levels. An enqueue that finds an entry empty
+first halves the entry's average once for every interval since the entry's stamp, at most 15
+times, as the interface document specifies (Campbell-WRED interface, section "Final
+revision: idle decay"). The revision is a patch in ``eco/`` on the frozen partition RTL. It
+changes the intake, the slot pipeline, the three level engines, the configuration endpoint
+and the width of the state words, and adds no module. The top's RTL, the pins, the stages P0
+to P10 and the 13-cycle latency stay as they are, and the partition still takes one event in
+every cycle without a stall.
+
+Interval number
+~~~~~~~~~~~~~~~
+
+The intake counts slots in a 23-bit counter. An interval of 2^(8 + k) slots ends in the slot
+in which the counter's low 8 + k bits are all ones, and the 10-bit interval number ``now``
+then goes up by one. Both counters are held at zero in reset and during the sweep, so the
+sweep's zero stamps belong to interval 0, and interval 0 starts with the first slot after
+the sweep. The intake keeps the k in force in a register of its own and loads it at each
+interval end. Register 0x05 lives in the configuration endpoint, which writes it at P1 in the
+operation's own slot and passes a write straight to the intake as well, so an interval that
+ends in that slot already takes the new k.
+
+Every slot registers ``now`` at P1 with its other fields, and the slot pipeline carries it to
+P7. Everything the slot does with an interval number uses that copy: the halving count of the
+read path, the ages at the forward select, the stamp that the loop writes and a read of
+register 0x06. A slot therefore never mixes two intervals, even when an interval ends while
+it is in flight.
+
+Stamp
+~~~~~
+
+Subscriber and VLAN group words keep the stamp in bits [63:54], so the banks and their
+write-back registers now carry all 64 bits. Each port entry grows from 52 to 62 flops, with
+the stamp in [61:52]. The stamp travels with the rest of the word through every copy that
+forwarding uses: the read word from P2 to P6, the commit history and the registers at P7 and
+P8.
+
+The loop writes the slot's ``now`` into the stamp when an enqueue finds the entry empty, when
+a commit takes the occupancy from above zero to zero, and for a configuration write of the
+occupancy or the average. A scrub that finds the entry empty with a stamp 15 or more
+intervals old writes ``now`` - 15, and every other commit keeps the stamp. Whether the entry
+was empty at the start of the loop comes from two flags rather than a compare of the
+occupancy. The loop registers a flag for a zero result beside each commit, and the forward
+select registers one for the word it picked. The loop's occupancy select chooses between
+them. The zero-result flag is formed beside the occupancy add rather than after its clamp.
+A dequeue empties the entry when its units are at least the occupancy, which is compared a
+cycle ahead for a forwarded word and straight from the commit register at distance 1. Any
+other commit empties it when it was empty and adds nothing. The stamp select therefore hangs
+off the occupancy side of the loop, away from the average's carry-save step and add.
+
+Where the shifts sit
+~~~~~~~~~~~~~~~~~~~~
+
+An enqueue's decision and its commit start from different copies of the entry, so each is
+decayed on its own path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - shift
+     - where
+     - word
+     - serves
+   * - 0 to 15 places, average [27:16] (ports [27:18])
+     - after the P3 register, beside the curve read, with the count formed from the P2 word
+     - the word as read
+     - the decision
+   * - 0 to 15 places, whole average
+     - forward select, into the P7 register
+     - the read word at distance 0, the commit history at 2 to 9, the loop's input at 1
+     - the commit
+   * - 0 or 1 place
+     - the loop at P8
+     - the previous commit at distance 1
+     - the commit
+
+The read path shifts only the bits that the curve compare takes, since the commit shifts its
+own copy of the read word at the forward select anyway. That select needs the full shifter
+for every distance, because a source that keeps an old stamp on an empty entry (a dequeue
+that finds the entry empty, or a profile write) can sit at any distance from the enqueue.
+
+The select, the age and the shifter would not fit in one cycle together, so the forward
+select's source is registered one-hot at P6 and every age it may need is found a cycle
+earlier, against the interval number of the slot then at P5. The read word and the history
+entries for distances 3 to 9 are already in their registers at P5, and one select of their
+stamps feeds one age compare. The loop registers the age of the commit it is writing, which
+distance 2 needs. For a stamp of the slot's own interval that age is 0 or 1, and for a scrub's
+it is 15, so only a kept stamp goes through the compare, which starts from the loop's input.
+The forward register's age is taken from the stamp that the select is picking. At P6 the
+shift amount is then a registered age, picked by the one-hot source, and the path holds only
+the select, the shifter and the forward register. The age itself is the low four bits of
+``now`` - stamp, forced to 15 unless two compares of the high six bits with ``now`` and
+``now`` - 16 show fewer than 16 intervals, which avoids a 10-bit carry chain.
+
+At distance 1 the source is in the loop while the enqueue is at the forward select. When the
+source keeps its stamp on an empty entry, its average does not change either, so the forward
+select takes the average and the stamp of the loop's input word and shifts them a cycle ahead,
+and the loop later takes that average in place of the source's result. Any other source that
+leaves the entry empty has written its own ``now``, which is at most one interval behind the
+enqueue's, because an interval is far longer than the nine-slot window. For it the loop
+halves the source's result once when the two slots' interval numbers differ.
+
+Commit loop
+~~~~~~~~~~~
+
+The average's select grows from two inputs to three: the forward register, the previous
+commit and the previous commit moved one place. It is written as an AND-OR of three
+registered one-hot selects, two copies of each as in the base revision, so the loop gets a
+wider gate in place of the 2:1 select and no extra level. The selects are formed a stage ahead
+from the distance, the kind of the enqueue, the interval numbers of the two slots and whether
+the source keeps its stamp. Only the source's zero-result flag arrives late, from the compare
+of its occupancy with its units, which runs beside its average path. On the
+synthesized netlist at SS, with ideal clocks and no wires, the VLAN engine's loop went from
+919 ps to 948 ps against 962 ps required, and the stamp bits close at 920 ps. These figures are
+from synthesis only and the placed loop is still to be timed.
+
+Scrub
+~~~~~
+
+A slot in which the intake is open and which carries neither an event nor a configuration
+operation becomes a scrub. It names subscriber ``j`` mod ``SUBSCRIBERS``, VLAN group ``j`` mod
+128 and port ``j`` mod 16, where ``j`` is a 10-bit counter of the partition's scrubs. Since
+``SUBSCRIBERS`` is at least 512, the subscriber is ``j`` less ``SUBSCRIBERS`` or ``j`` itself,
+which is one subtraction. A scrub reads all three levels and commits at all three, so its word
+goes through the forwarding like an event's. Its own flag stands beside the write flags in the
+slot window, and it drives the bank write enables at P8 but never the match, so younger
+slots never forward from a scrub. A configuration read does not commit, so only a younger
+commit on the entry within eight slots overwrites a scrub's stamp.
+
+The forward select decides the refresh with the same age subtraction that the decay uses and
+registers it at P7, and the loop then writes ``now`` - 15. Since the slot carries no
+enqueue, dequeue or error flag, the merge gives no decision and the counters and draws do not
+move.
+
+Cells
+~~~~~
+
+The table compares both revisions through the flow's synthesis script, the same one that
+gave the base revision's 22,020 cells. Area counts standard cells only, with flops at their
+size before the scan swap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base
+     - final
+     - growth
+   * - cells
+     - 22,020
+     - 26,278
+     - 19.3%
+   * - flops
+     - 5,068
+     - 5,894
+     - 826
+   * - area (um2)
+     - 2,951
+     - 3,503
+     - 18.7%
+
+By unit, a generic synthesis of each module gives about 930 more cells in each level engine,
+408 in the port store, 276 in the intake, 160 in the two state stores, 130 in the
+configuration endpoint and 60 in the slot pipeline. Most of it is the stamp's 10 bits in every
+copy of the word that forwarding keeps, the port flops with their 16-way read select, and per
+level two 0-to-15 shifters with their age subtractions.
+
+That is more than twice the 8% that the floorplan allows for. The base revision routed at
+46.75% of the frozen outline (run route-3), with 3,318 um2 of macros in a core of about
+15,450 um2. If the routed cells grow in the same proportion as the synthesized ones, the final
+revision lands at about 51.5%, above the 48% goal. This is an estimate from synthesis, and the
+routed figure is still to be measured.
+
+Final revision verification
+---------------------------
+
+The final revision's testbench and reference model are the base ones with a second patch in
+``eco/`` applied to the same copy as the RTL patch. The model gains the stamp, the interval
+number, the decay of an enqueue that finds an entry empty, and the scrub with its
+cancellation by events and writes in the eight slots after it, each as the interface
+document's section "Final revision: idle decay" states it.
+
+The bench finds the phase of the intervals once per run, after the first reset. It reads
+register 0x06 of partition 0 back to back until the number changes, which places an interval
+end within one read's turnaround, and then reads at the same offset in later intervals,
+halving the window each time, until it knows that end's slot. The model then has ``now`` for
+every slot, and after every later reset it starts interval 0 the same number of slots before
+the first ready slot. Every slot that carries no event and no operation is an idle slot for
+the model, which issues the scrub there, so the model predicts every stamp that field 5
+returns. Each enqueue's halvings are kept with its tag, so that a test can check them against
+the figure that the specification gives for its case.
+
+The base revision's tests run as they are, except that each first sets ``k`` to 15 in every
+partition and waits for the next interval end, so that no stamp ages while they run. The
+sustained workload runs with ``k`` = 0, and it fails unless enqueues decay at every level.
+The decay tests use ``k`` = 0 (256-slot intervals) to keep the runs short. They plan each case
+slot by slot from the interval phase and the predicted scrub index, and they check that the
+case met the situation it was planned for (every event in its slot, the halvings that the
+specification gives, a scrub that restamped in the planned slot), besides every decision
+and response against the model.
+
+Sign-off accepts at most twelve runs, so some of the base tests share a run, with a reset
+between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - contents
+     - review rows
+   * - ``workload``
+     - sustained workload on every pipe with decay active; ``events_per_kcycle`` and
+       ``max_latency_cycles`` as in the base revision
+     - R7
+   * - ``hazard``
+     - back-to-back events on one entry at distances 1 to 10 at each level
+     - R5, R12, R19
+   * - ``config_order+config_state``
+     - the base configuration tests
+     - R1, R2, R8, R9
+   * - ``curves+draws``, ``stall+errors``
+     - the base tests of curves, draws, stalls and errors
+     - R7, R11, R13
+   * - ``reset``, ``random`` (seeds 1 and 2), ``registers``
+     - the base tests of reset, random traffic, register and counter read-back
+     - R3, R14
+   * - ``decay_hazard``
+     - pairs of events on one empty entry across an interval end at distances 1 to 10;
+       enqueues in the last ten slots before an interval end and the first ten after it;
+       a profile write or a clamped dequeue on an entry empty for 6 intervals, then an
+       enqueue 1 to 10 slots later; enqueues 1 to 10 slots after the scrub of their
+       entries, aged 5 and 20 intervals; clamped dequeues, profile writes and stamp reads 1
+       to 10 slots after a scrub that restamps
+     - R15, R17, R18
+   * - ``decay_idle``
+     - idle times of 14, 15, 1,023, 1,024 and 1,030 intervals at each level, on three
+       partitions with the scrub and four starved of idle slots; a profile write and a
+       clamped dequeue 100 intervals after the entry emptied, then an enqueue 1 to 10 slots
+       later; the largest interval (``k`` = 15) held for about 900 intervals of 256 slots
+     - R10, R17
+   * - ``decay_interval``
+     - the interval number read in the last slot of an interval and the first slot of a
+       later one at ``k`` = 0 to 3; writes of ``k`` with traffic and configuration on four
+       pipes; a reset in mid-traffic, with the interval number, ``k`` and the first offered
+       events checked after it and the stamps of untouched entries read 20 intervals later
+     - R3, R18
+
+The largest interval is not run to its end, which would take 8.4 million cycles. The bench
+checks only that the interval number stays put for the rest of the run once ``k`` = 15
+applies.
