@@ -407,7 +407,7 @@ Stamp
 Subscriber and VLAN group words keep the stamp in bits [63:54], so the banks and their
 write-back registers now carry all 64 bits. Each port entry grows from 52 to 62 flops, with
 the stamp in [61:52]. The stamp travels with the rest of the word through every copy that
-forwarding uses: the read word from P2 to P6, the commit history and the registers at P7 and
+forwarding uses: the read word from P2 on, the commit history and the registers at P7 and
 P8.
 
 The loop writes the slot's ``now`` into the stamp when an enqueue finds the entry empty, when
@@ -469,8 +469,9 @@ the select, the shifter and the forward register. The age itself is the low four
 
 At distance 1 the source is in the loop while the enqueue is at the forward select. When the
 source keeps its stamp on an empty entry, its average does not change either, so the forward
-select takes the average and the stamp of the loop's input word and shifts them a cycle ahead,
-and the loop later takes that average in place of the source's result. Any other source that
+select takes the loop's input average and shifts it by the age of the loop's input stamp, a
+cycle ahead of the enqueue's own loop, which later takes that average in place of the
+source's result. Any other source that
 leaves the entry empty has written its own ``now``, which is at most one interval behind the
 enqueue's, because an interval is far longer than the nine-slot window. For it the loop
 halves the source's result once when the two slots' interval numbers differ.
@@ -484,10 +485,12 @@ registered one-hot selects, two copies of each as in the base revision, so the l
 wider gate in place of the 2:1 select and no extra level. The selects are formed a stage ahead
 from the distance, the kind of the enqueue, the interval numbers of the two slots and whether
 the source keeps its stamp. Only the source's zero-result flag arrives late, from the compare
-of its occupancy with its units, which runs beside its average path. On the
-synthesized netlist at SS, with ideal clocks and no wires, the VLAN engine's loop went from
-919 ps to 948 ps against 962 ps required, and the stamp bits close at 920 ps. These figures are
-from synthesis only and the placed loop is still to be timed.
+of its occupancy with its units, which runs beside its average path.
+
+On the synthesized netlist at SS, with ideal clocks and no wires, the three loops arrive at
+904 to 913 ps against about 950 ps required, where the base revision's arrive at 894 to
+919 ps. The forward select has at least 114 ps to spare and every other new path at least
+199 ps. These figures are from synthesis only, and the placed loops are still to be timed.
 
 Scrub
 ~~~~~
@@ -502,7 +505,7 @@ slot window, and it drives the bank write enables at P8 but never the match, so 
 slots never forward from a scrub. A configuration read does not commit, so only a younger
 commit on the entry within eight slots overwrites a scrub's stamp.
 
-The forward select decides the refresh with the same age subtraction that the decay uses and
+The forward select decides the refresh from the same registered age that the decay uses and
 registers it at P7, and the loop then writes ``now`` - 15. Since the slot carries no
 enqueue, dequeue or error flag, the merge gives no decision and the counters and draws do not
 move.
@@ -523,27 +526,29 @@ size before the scan swap.
      - growth
    * - cells
      - 22,020
-     - 26,278
-     - 19.3%
+     - 26,494
+     - 20.3%
    * - flops
      - 5,068
-     - 5,894
-     - 826
+     - 5,940
+     - 872
    * - area (um2)
      - 2,951
-     - 3,503
-     - 18.7%
+     - 3,548
+     - 20.2%
 
-By unit, a generic synthesis of each module gives about 930 more cells in each level engine,
-408 in the port store, 276 in the intake, 160 in the two state stores, 130 in the
-configuration endpoint and 60 in the slot pipeline. Most of it is the stamp's 10 bits in every
+By unit, a generic synthesis of each module gives about 1,160 more cells in each level
+engine, 408 in the port store, 276 in the intake, 160 in the two state stores, 130 in the
+configuration endpoint and 36 in the slot pipeline. Most of it is the stamp's 10 bits in every
 copy of the word that forwarding keeps, the port flops with their 16-way read select, and per
-level two 0-to-15 shifters with their age subtractions.
+level two 0-to-15 shifters with the age compares that run a stage ahead of the forward select.
+Those compares and the one-hot source cost about 230 cells per level, which keeps the
+forward select out of the critical paths.
 
 That is more than twice the 8% that the floorplan allows for. The base revision routed at
 46.75% of the frozen outline (run route-3), with 3,318 um2 of macros in a core of about
 15,450 um2. If the routed cells grow in the same proportion as the synthesized ones, the final
-revision lands at about 51.5%, above the 48% goal. This is an estimate from synthesis, and the
+revision lands at about 52%, above the 48% goal. This is an estimate from synthesis, and the
 routed figure is still to be measured.
 
 Final revision verification

@@ -135,3 +135,21 @@ reach the stage that measures them.
      - 0
      - 0 router violations, sign-off DRC clean
      - 95.04 x 168.48 um, 46.02% utilization
+   * - `final-1 <final-1.rst>`_
+     - ``wred_partition`` final revision
+     - global route (stopped, to give the top's router the cores)
+     - +1.3 (global route)
+     - 0
+     - -0.2 (global route)
+     - 0
+     -
+     - 95.04 x 168.48 um, 51% utilization at global route
+   * - `top-route-2 <top-route-2.rst>`_, `top-signoff-2 <top-signoff-2.rst>`_
+     - ``wred_top``
+     - detailed routing, then a full sign-off run of the database before the ECO
+     - -10.7 (global route), -6.6 (sign-off)
+     - -26.5 (global route)
+     - -15.8 (sign-off, FF)
+     - 0
+     - 0 router violations, LVS pass
+     - 439.78 x 360.72 um
