@@ -6,7 +6,11 @@ top again, which would not end in time for a sign-off run in this session. The r
 database before the ECO was therefore taken through the final and GDS stages into a folder
 of its own (``build/wred_top_routed``, the same scripts with ``5_2_route.odb`` as the ECO's
 output), and ``signoff run`` judged it with a copy of ``signoff/wred_top.toml`` whose files
-point there (``-j 6``, beside the ECO's router). That copy is not part of the repository.
+point there (``-j 6``, beside the ECO's router, 76 minutes). That copy is not part of the
+repository, and the run was not recorded in ``runs/signoff.csv``. It gave ``SIGNOFF FAIL
+wred_top`` with 23 checks passed. Against the pending list of top-signoff-1, equiv, rtl,
+ir and electrical failed only because nothing failed under their rows any more, and record
+failed because the recorded figures are top-signoff-1's.
 
 .. list-table::
    :header-rows: 1
@@ -16,7 +20,9 @@ point there (``-j 6``, beside the ECO's router). That copy is not part of the re
      - top-signoff-2
    * - slack
      - setup -2.7 ps at SS (1 endpoint), hold -25.9 ps at FF (179 endpoints), -23.9 ps at SS
-     - setup -6.6 ps at SS, hold -15.8 ps at FF; hold +13.0 ps at SS and +0.8 ps at TT
+     - setup -6.6 ps at SS (8 of 10,621 endpoints), hold -15.8 ps at FF (115 endpoints in
+       func mode, 133 in shift mode), -0.1 ps on one input port in shift mode at TT; hold
+       +13.0 ps at SS and +0.8 ps at TT in func mode
    * - electrical
      - 33 slew pins up to 507 ps
      - no miss, 281 ps the highest
@@ -30,8 +36,14 @@ point there (``-j 6``, beside the ECO's router). That copy is not part of the re
    * - equiv, rtl
      - the partitions' ``scan_in[0]`` differ
      - pass
-   * - lvs, routing, structure, sdc, constrained, exceptions, bench, gatesim, coverage,
-       mutants, power, macros, grid, placement, size, design, lock
+   * - drc
+     - pass
+     - pass
+   * - power
+     - 898.5 mW
+     - 896.7 mW
+   * - lvs, routing, structure, crossings, sdc, constrained, exceptions, bench, gatesim,
+       coverage, mutants, macros, grid, placement, size, design, levels, goals, lock
      - pass
      - pass
 
