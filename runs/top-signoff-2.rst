@@ -87,3 +87,18 @@ and at both corners, and it does not yet.
 The IR drop, slew and equivalence failures of top-signoff-1 are gone, with the grid over
 the partitions' centre lines, the nets buffered by length and the chains that keep the
 RTL's scan links.
+
+Flat timing across the hierarchy
+--------------------------------
+
+``make flat-timing`` on this run's netlists and parasitics (with the partition's from
+signoff-3) fails. Hold at FF reads -15.8 ps, as sign-off, and +1.2 ps across the partitions'
+edges. Setup at SS reads -69.9 ps, from ``scan_in[7]`` through four repeaters and five of
+the partition's input hold buffers to the first flop's ``SI`` in ``u_partition_7`` (and
+-23.9 ps from ``scan_in[6]``), then the -6.6 ps that sign-off found. Across the edges setup
+has +51.1 ps. OpenSTA keeps the ``SI`` checks in func mode, although their Liberty
+condition (``when (D * SE)``) is false while the scan enable is held low. The partition's
+scan input therefore has a 1 ns check from the west edge in the flat run that the top's
+flow and sign-off, which time the partition by its view with those checks disabled, do not
+see. The comment above that ``set_disable_timing`` in ``flow/constraints/wred_top.sdc``
+says that the case analysis covers the flat layout, and this run shows that it does not.

@@ -123,6 +123,13 @@ gives the top's clock arrivals at every partition and region on extracted parasi
   judged its result, and the top's figures in `runs/signoff.csv` are still top-signoff-1's,
   so sign-off's record check fails for the top (on the pending list). `make signoff` and the
   project's own checks have not run end to end on this revision.
+- Flat timing across the hierarchy (run top-signoff-2) fails hold as sign-off does, and
+  setup at -69.9 ps on the path from `scan_in[7]` to the first scan flop of `u_partition_7`,
+  whose `SI` check OpenSTA keeps in func mode although the scan enable is held low. The
+  top's constraints disable that check only where the partition is a view, and their
+  comment, which says that the case analysis covers the flat layout, is wrong on this
+  point. A scan input register at the top in the RTL, or a check of the flat run that
+  leaves `SI` pins out in func mode, is still to be chosen.
 - The regions of the top's clock are balanced at SS on placement estimates. Extracted, the
   regions' means spread over 52 ps at SS, and at FF the south strip's regions come 20 to 37
   ps after the partitions' registers, which is where the hold misses and the port skew come
