@@ -45,10 +45,10 @@ Without the lead flops, the global route read -71 ps, and after repair -99 ps, f
 ``scan_in[7]`` on the west edge to ``u_partition_7`` in the east column. The partition's
 timing view keeps setup and hold checks on its scan inputs, because ``write_timing_model``
 ignores the case analysis on the scan enable (the view came out the same with the enable
-held low). In the flat netlist the low scan enable disables those checks at the first
-flop's ``SI``, whose Liberty checks hold ``when (D * SE)``. The top's SDC drops them in func
-mode only where the partition is a view, and sign-off, which reads the layout flat, sees
-none of it.
+held low). The first flop's ``SI`` checks hold only ``when (D * SE)`` in the Liberty, so
+the path does not exist in func mode, and the top's SDC drops those checks in func mode
+where the partition is a view. Sign-off times the top by the partition's view too. Flat
+timing in OpenSTA keeps the checks, as top-signoff-2 later showed.
 
 Clock wires and the last hold repair
 ------------------------------------
