@@ -128,8 +128,8 @@ gives the top's clock arrivals at every partition and region on extracted parasi
   whose `SI` check OpenSTA keeps in func mode although the scan enable is held low. The
   top's constraints disable that check only where the partition is a view, and their
   comment, which says that the case analysis covers the flat layout, is wrong on this
-  point. A scan input register at the top in the RTL, or a check of the flat run that
-  leaves `SI` pins out in func mode, is still to be chosen.
+  point. The fix, a scan input register at the top in the RTL or repeaters that bring the
+  path within its 1 ns, is still to be chosen.
 - The regions of the top's clock are balanced at SS on placement estimates. Extracted, the
   regions' means spread over 52 ps at SS, and at FF the south strip's regions come 20 to 37
   ps after the partitions' registers, which is where the hold misses and the port skew come
