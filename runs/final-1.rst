@@ -46,5 +46,9 @@ pipeline and into the history, and wider logic for the shifters and the elapsed
 subtractors. Routed, the base took 46.0%, so the final would need the base at 43% or the
 decay at half its present size. Neither is reached in this session.
 
+The committed RTL patch is a later version than the one built here. The final bench passes
+all twelve runs on it in an -O0 Verilator build. Synthesized with the project's script it
+gives 26,494 cells and 5,940 flops, in the same range as this run.
+
 Not run: detailed routing, the ECO, GDS and views of the final partition, the final top and
 both final sign-off runs.

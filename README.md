@@ -144,10 +144,14 @@ gives the top's clock arrivals at every partition and region on extracted parasi
 - The final revision's partition synthesizes 20% larger than the base (26,439 cells), not
   the 8% that the plan budgeted, and reached 51% utilization at global route against 48%
   (run final-1). Its layout, the final top, both final sign-off runs and the hand-off views
-  of the final revision are not built. Its bench passes all twelve runs on the final RTL in
-  an -O0 Verilator build; the -O1 build that sign-off uses did not finish compiling within
-  87 CPU-minutes on a loaded machine, and sign-off's mutants and coverage have not run on
-  it.
+  of the final revision are not built. Its bench passes all twelve runs on the committed
+  final RTL in an -O0 Verilator build (`decay_idle` alone takes 97 s there, against the
+  bench's 40 s); the -O1 build that sign-off uses did not finish compiling within 87
+  CPU-minutes on a loaded machine, and sign-off's mutants and coverage have not run on it.
+  Most of the growth is the 10-bit stamp in every copy of the word that forwarding keeps,
+  the ports' stamp flops and the shifters. With `SUBSCRIBERS` at 2,048 the scrub index
+  reaches only subscribers 0 to 1,023, so the others' stamps can alias after 1,024 idle
+  intervals, which the specification does not yet say.
 - Surviving mutants that the pins cannot show: a clock gate's scan enable stuck at 1, the
   hazard window's reset (the sweep outlasts the nine-slot window), and the read enable in
   the load condition of the VLAN group store's bypass select, which only keeps an unknown
