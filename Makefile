@@ -53,7 +53,7 @@ BLOCK_STAMP :=
 BLOCK_GDS_STAMP :=
 endif
 
-.PHONY: final_sources handoff all synth floorplan scan pdn global_place place cts global_route route eco eco_clock_sinks eco_clock final gds abstract placed_views block block_gds signoff check_floorplan check_floorplan_ci ci clean
+.PHONY: final_sources handoff all synth floorplan scan pdn global_place place cts global_route route eco eco_clock_sinks eco_clock eco_trim final gds abstract placed_views block block_gds signoff check_floorplan check_floorplan_ci ci clean
 
 all: gds
 
@@ -108,20 +108,34 @@ route: global_route
 ECO_INPUTS := flow/scripts/eco.tcl flow/scripts/eco_extract.tcl flow/scripts/net_names.tcl
 ECO_RUN := sh -c '$(OPENROAD) flow/scripts/eco_extract.tcl && $(OPENROAD) flow/scripts/eco.tcl'
 ECO_EXTRACT := flow/scripts/net_names.tcl flow/scripts/wred_top/eco_extract.tcl
+CLOCK_ECO := flow/scripts/wred_top/eco_clock_balance.tcl flow/scripts/wred_top/port_reference.tcl
+# The clock ECO's flavour passes on a routed top database: the database, its extracted copy, the balance
+# pass's output and the mend pass's output
+clock_eco = sh -c 'ECO_INPUT=$(1) ECO_OUTPUT=$(2) $(OPENROAD) flow/scripts/wred_top/eco_extract.tcl && \
+	ECO_PASS=balance ECO_INPUT=$(2) ECO_SPEF=$(2) ECO_OUTPUT=$(3) $(OPENROAD) flow/scripts/wred_top/eco_clock_balance.tcl && \
+	ECO_PASS=mend ECO_INPUT=$(3) ECO_SPEF=$(2) ECO_OUTPUT=$(4) $(OPENROAD) flow/scripts/wred_top/eco_clock_balance.tcl'
 ifeq ($(LEVEL)$(SUFFIX),wred_top_final)
 # The final top is the base top as routed, with the final partition's views: its own logic does not change.
-eco: block
-	$(MAKE) eco LEVEL=wred_top REVISION=base
-	$(STAGE) $(B)/6_eco.stamp $(B)/logs/6_eco.log build/wred_top/6_eco.stamp $(BLOCK_STAMP) -- \
-		cp build/wred_top/6_eco.odb $(B)/6_eco.odb
+eco_trim: block
+	$(MAKE) eco_trim LEVEL=wred_top REVISION=base
+	$(STAGE) $(B)/6_3_trim.stamp $(B)/logs/6_3_trim.log build/wred_top/6_3_trim.stamp $(BLOCK_STAMP) -- \
+		cp build/wred_top/6_3_trim.odb $(B)/6_3_trim.odb
 else ifeq ($(LEVEL),wred_top)
 # At the top the clock ECO comes first, since it changes no wire unless a clock pin's slew calls for it,
-# and the shared ECO then buffers only what extraction still shows, which reroutes the top.
+# and the shared ECO then buffers only what extraction still shows, with a hold margin, and reroutes the top.
 eco: eco_clock
 	$(STAGE) $(B)/6_eco.stamp $(B)/logs/6_eco.log $(B)/6_2_clock_balance.stamp \
-		$(OPEN) $(SDC) flow/scripts/eco.tcl $(ECO_EXTRACT) -- \
+		$(OPEN) $(SDC) flow/scripts/eco.tcl flow/scripts/wred_top/eco.tcl flow/scripts/wred_top/port_reference.tcl \
+		$(ECO_EXTRACT) -- \
 		sh -c 'ECO_INPUT=6_2_clock_balance ECO_OUTPUT=6_0_eco_input $(OPENROAD) flow/scripts/wred_top/eco_extract.tcl && \
-			$(OPENROAD) flow/scripts/eco.tcl'
+			$(OPENROAD) flow/scripts/wred_top/eco.tcl'
+
+# The shared ECO's reroute moves every wire, so the clock ECO's flavour passes run once more on its result,
+# and change no wire.
+eco_trim: eco
+	$(STAGE) $(B)/6_3_trim.stamp $(B)/logs/6_3_trim.log $(B)/6_eco.stamp \
+		$(OPEN) $(SDC) $(ECO_EXTRACT) $(CLOCK_ECO) -- \
+		$(call clock_eco,6_eco,6_3_trim_input,6_3_balance,6_3_trim)
 else
 eco: route
 	$(STAGE) $(B)/6_eco.stamp $(B)/logs/6_eco.log $(B)/5_2_route.stamp \
@@ -140,17 +154,26 @@ eco_clock_sinks: route
 
 eco_clock: eco_clock_sinks
 	$(STAGE) $(B)/6_2_clock_balance.stamp $(B)/logs/6_2_clock_balance.log $(B)/6_1_clock_sinks.stamp \
-		$(OPEN) $(SDC) $(ECO_EXTRACT) flow/scripts/wred_top/eco_clock_balance.tcl -- \
-		sh -c 'ECO_INPUT=6_1_clock_sinks ECO_OUTPUT=6_2_clock_balance_input $(OPENROAD) flow/scripts/wred_top/eco_extract.tcl && \
-			ECO_PASS=balance ECO_INPUT=6_2_clock_balance_input ECO_OUTPUT=6_2_balance \
-				$(OPENROAD) flow/scripts/wred_top/eco_clock_balance.tcl && \
-			ECO_PASS=mend ECO_INPUT=6_2_balance ECO_OUTPUT=6_2_clock_balance $(OPENROAD) flow/scripts/wred_top/eco_clock_balance.tcl'
+		$(OPEN) $(SDC) $(ECO_EXTRACT) $(CLOCK_ECO) -- \
+		$(call clock_eco,6_1_clock_sinks,6_2_clock_balance_input,6_2_balance,6_2_clock_balance)
+
+# At the top the final stage reads the last clock ECO pass's database
+ifeq ($(LEVEL),wred_top)
+FINAL_AFTER := eco_trim
+FINAL_STAMP := $(B)/6_3_trim.stamp
+FINAL_SCRIPT := flow/scripts/wred_top/final.tcl
+else
+FINAL_AFTER := eco
+FINAL_STAMP := $(B)/6_eco.stamp
+FINAL_SCRIPT := flow/scripts/final.tcl
+endif
 
 # Final views, then timing in each mode, one session a mode
-final: eco
-	$(STAGE) $(B)/7_final.stamp $(B)/logs/7_final.log $(B)/6_eco.stamp \
-		$(OPEN) $(SDC) flow/scripts/final.tcl flow/scripts/timing.tcl flow/scripts/cell_report.py -- \
-		sh -c '$(OPENROAD) flow/scripts/final.tcl && MODE=func $(OPENROAD) flow/scripts/timing.tcl && \
+final: $(FINAL_AFTER)
+	$(STAGE) $(B)/7_final.stamp $(B)/logs/7_final.log $(FINAL_STAMP) \
+		$(OPEN) $(SDC) flow/scripts/final.tcl $(filter-out flow/scripts/final.tcl,$(FINAL_SCRIPT)) flow/scripts/timing.tcl \
+		flow/scripts/cell_report.py -- \
+		sh -c '$(OPENROAD) $(FINAL_SCRIPT) && MODE=func $(OPENROAD) flow/scripts/timing.tcl && \
 			MODE=shift $(OPENROAD) flow/scripts/timing.tcl'
 
 gds: final $(if $(BLOCK_STAMP),block_gds)

@@ -1,22 +1,25 @@
-# Top clock ECO, second part: port registers balanced by buffer flavour, then hold mended the same way
+# Top clock ECO: port registers balanced by buffer flavour, then setup and hold mended the same way
 # The regions were balanced at SS on placement estimates, and once extracted their port registers spread
 # from 557 to 654 ps at SS (run top-signoff-2). A clock buffer's flavour changes its delay with no change
 # to its footprint or pins, so the routes stand. Each move takes one buffer a flavour slower or faster,
 # on the path of the port register farthest from the mean, and stays only if the spread shrinks.
+# It runs twice: after routing (stage 6_2, ahead of the shared ECO's hold buffers and reroute) and on the
+# shared ECO's routed result (stage 6_3), since that reroute moves every wire again.
 # Each pass is a session of its own (ECO_PASS): balance, then setup and hold once more. The parasitics are
-# the stage input's throughout, since no wire changes.
+# those of ECO_SPEF throughout, since no wire changes.
 set eco_pass $::env(ECO_PASS)
 set stage_input $::env(ECO_INPUT)
 set stage_corners {slow typical fast}
 source $::env(FLOW_DIR)/scripts/open.tcl
 set block [ord::get_db_block]
 set ::clock_tree_built 1
+set spef $build/$::env(ECO_SPEF).spef
 foreach corner $stage_corners {
-    read_spef -corner $corner $build/6_2_clock_balance_input.spef
+    read_spef -corner $corner $spef
 }
 read_constraints func
 foreach corner $stage_corners {
-    read_spef -corner $corner $build/6_2_clock_balance_input.spef
+    read_spef -corner $corner $spef
 }
 
 proc input_of {inst} {
@@ -126,30 +129,48 @@ foreach name [dict keys $registers] {
 }
 puts "Port registers: [dict size $registers]"
 
-# Arrivals at SS, the latest corner, which has the widest spread
-proc arrivals {} {
-    global registers
+# Clock latencies as sign-off reads them, at every corner
+# Each register's latency is midway between its early and late arrival, and the port registers are held
+# against the mean over all of the level's registers; the SDC's helper (clock_arrival, from the port budgets)
+# measures both. Moving the mean of the port registers alone left one 52.9 ps from sign-off's mean at SS,
+# though 34.8 ps from theirs (run top-signoff-4). The mean is measured again after each move that stays.
+set clock_vertices {}
+foreach name [dict keys $registers] {
+    dict set clock_vertices $name [lindex [[get_pins $name/CLK] vertices] 0]
+}
+
+proc latencies {} {
+    sta::worst_slack_cmd max
     set values {}
-    foreach name [dict keys $registers] {
-        dict set values $name [get_property [get_pins $name/CLK] arrival_max_rise]
+    dict for {name vertex} $::clock_vertices {
+        dict set values $name [dict get [::clock_arrival::at_vertex $vertex rise 1] core_clk]
     }
     return $values
 }
 
+proc measure_mean {} {
+    lassign [::clock_arrival::measure core_clk] name pins means
+    set ::means $means
+}
+
+# The farthest port register's deviation in ps at any corner, its name and corner, and the sum of squares
 proc spread {values} {
-    set mean [expr {[tcl::mathop::+ {*}[dict values $values]] / [dict size $values]}]
     set worst 0
-    set squares 0
     set worst_name {}
-    dict for {name value} $values {
-        set deviation [expr {$value - $mean}]
-        set squares [expr {$squares + $deviation * $deviation}]
-        if {abs($deviation) > abs($worst)} {
-            set worst $deviation
-            set worst_name $name
+    set worst_corner {}
+    set squares 0
+    dict for {name corners} $values {
+        dict for {corner time} $corners {
+            set deviation [expr {($time - [dict get $::means $corner]) * 1e12}]
+            set squares [expr {$squares + $deviation * $deviation}]
+            if {abs($deviation) > abs($worst)} {
+                set worst $deviation
+                set worst_name $name
+                set worst_corner $corner
+            }
         }
     }
-    list $mean $worst $worst_name $squares
+    list $worst $worst_name $worst_corner $squares
 }
 
 # Flavours from fastest to slowest
@@ -170,26 +191,52 @@ proc swap {inst flavour} {
 }
 
 proc report_spread {label} {
-    lassign [spread [arrivals]] mean worst name
-    puts [format "%s: port registers' mean %.1f ps at SS, farthest %+.1f ps (%s)" $label $mean $worst $name]
+    measure_mean
+    lassign [spread [latencies]] worst name corner
+    set means [join [lmap {name_of mean} $::means {format "%s %.1f" $name_of [expr {$mean * 1e12}]}] ", "]
+    puts [format "%s: mean clock latency %s ps; farthest port register %+.1f ps at %s (%s)" $label $means $worst \
+        $corner $name]
 }
 
 proc worst_slack {kind} {
     sta::time_sta_ui [sta::worst_slack_cmd $kind]
 }
 
-set target_ps 30
+# Sign-off's bar is 50 ps at every corner, and it reads the spread as this script does. The balance aims at
+# 35 ps, and a hold move may take the spread up to 46 ps.
+set target_ps 35
+set spread_limit_ps 46
 report_spread "Before"
 set setup_before [worst_slack max]
 set hold_before [worst_slack min]
 
+# Margins
+# The port budgets' reference register differs between the flow's sessions and sign-off's; each margin
+# takes the difference on (flow/scripts/wred_top/port_reference.tcl).
+source $::env(FLOW_DIR)/scripts/wred_top/port_reference.tcl
+set offsets [reference_offsets]
+# Setup keeps 3 ps besides, since a pass's +0.5 ps once read -0.3 ps at sign-off (run top-signoff-3), and
+# hold 2 ps.
+# The offsets move with the clock moves, so the hold margin is measured again before each hold round.
+set setup_margin_ps [expr {3 + abs([dict get $offsets slow])}]
+proc update_hold_margin {} {
+    set offsets [reference_offsets]
+    set ::hold_margin_ps [expr {2 + abs([dict get $offsets fast])}]
+    puts [format "Reference register's offset from sign-off's: %+.2f ps at SS, %+.2f ps at FF; margins %.2f ps setup, %.2f ps hold" \
+        [dict get $offsets slow] [dict get $offsets fast] $::setup_margin_ps $::hold_margin_ps]
+}
+update_hold_margin
+# Setup may not fall below its margin, or below where it began
+set setup_floor_ps [expr {min($setup_margin_ps, $setup_before)}]
+
 set moves {}
 if {$eco_pass eq "balance"} {
-    # A move may cost setup down to the floor, which the data paths then win back by flavour
-    set setup_floor [expr {min(0, $setup_before) - 30}]
+    # A move may cost setup down to 30 ps below its floor, which the data paths then win back by flavour;
+    # where they can't, the moves are undone below, last first.
+    set balance_floor_ps [expr {$setup_floor_ps - 30}]
     set tried {}
     for {set step 0} {$step < 300} {incr step} {
-        lassign [spread [arrivals]] mean worst name squares
+        lassign [spread [latencies]] worst name corner squares
         if {abs($worst) <= $target_ps} {
             break
         }
@@ -205,13 +252,14 @@ if {$eco_pass eq "balance"} {
             if {![swap $inst [lindex $flavours $index]]} {
                 continue
             }
-            lassign [spread [arrivals]] new_mean new_worst new_name new_squares
+            lassign [spread [latencies]] new_worst new_name new_corner new_squares
             set narrower [expr {abs($new_worst) < abs($worst) || (abs($new_worst) == abs($worst) && $new_squares < $squares)}]
-            if {$narrower && [worst_slack max] >= $setup_floor} {
+            if {$narrower && [worst_slack max] >= $balance_floor_ps} {
                 puts [format "Clock move %d: %s to %s, farthest %+.1f ps, setup %.1f ps" [llength $moves] [$inst getName] \
                     [lindex $flavours $index] $new_worst [worst_slack max]]
                 lappend moves [list $inst $flavour]
                 set moved 1
+                measure_mean
                 break
             }
             swap $inst $flavour
@@ -276,7 +324,7 @@ proc mend {kind} {
     global flavours setup_before hold_before
     set side [expr {$kind eq "setup" ? "max" : "min"}]
     set other [expr {$kind eq "setup" ? "min" : "max"}]
-    set other_floor [expr {$kind eq "setup" ? min(0, $hold_before) : min(0, $setup_before)}]
+    set other_floor [expr {$kind eq "setup" ? min(0, $hold_before) : $::setup_floor_ps}]
     set step [expr {$kind eq "setup" ? -1 : 1}]
     set margin [expr {$kind eq "setup" ? $::setup_margin_ps : $::hold_margin_ps}]
     set candidates [lmap path [find_timing_paths -path_delay $side -slack_max $margin -group_path_count 1000 \
@@ -322,12 +370,10 @@ proc mend_all {kind mode} {
     }
 }
 
-# Setup first, with a little margin, since the last pass's +0.5 ps read -0.3 ps at sign-off (run
-# top-signoff-3). If it stays missed, the clock moves go back last first until it is met.
-set setup_margin_ps 3
+# Setup first. If it stays missed, the clock moves go back last first until it is met.
 set modes {func shift}
 mend_all setup func
-while {[worst_slack max] < min(0, $setup_before) && [llength $moves]} {
+while {[worst_slack max] < $setup_floor_ps && [llength $moves]} {
     lassign [lindex $moves end] inst flavour
     swap $inst $flavour
     set moves [lrange $moves 0 end-1]
@@ -336,8 +382,7 @@ while {[worst_slack max] < min(0, $setup_before) && [llength $moves]} {
 }
 report_spread "With [llength $moves] moves kept"
 
-# Hold keeps a little margin, for the extraction of the final stage
-set hold_margin_ps 2
+update_hold_margin
 foreach mode $modes {
     mend_all hold $mode
 }
@@ -346,8 +391,9 @@ foreach mode $modes {
 # A shift from one register's QN straight to the next one's SI has no cell to slow. Such a path, or one
 # whose cells are all of the slowest flavour, takes its launch register or a buffer on its launch clock a
 # flavour slower, its capture register a flavour either way (their hold times differ), or a buffer on its
-# capture clock a flavour faster. A move stays if hold's total negative
-# slack shrinks, setup stays met and the port registers stay within a few ps of the spread's target.
+# capture clock a flavour faster. A move stays if the round's endpoints come closer to the hold margin, hold's
+# total negative slack grows no worse, setup stays above its floor and the port registers stay within the
+# spread's limit.
 proc register_of {pin} {
     set slash [string last / $pin]
     if {$slash < 0} {
@@ -368,11 +414,23 @@ proc hold_tns {} {
     sta::time_sta_ui [sta::total_negative_slack_cmd min]
 }
 
+# What the endpoints lack to the hold margin, summed (0 or less)
+proc short_of_margin {endpoints} {
+    set short 0
+    foreach path [find_timing_paths -path_delay min -to $endpoints -slack_max $::hold_margin_ps \
+            -group_path_count [llength $endpoints] -endpoint_path_count 1] {
+        set short [expr {$short + [get_property $path slack] - $::hold_margin_ps}]
+    }
+    return $short
+}
+
 proc mend_hold_by_clock {} {
-    global flavours setup_before target_ps
+    global flavours
     set candidates {}
-    foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+    set endpoints {}
+    foreach path [find_timing_paths -path_delay min -slack_max $::hold_margin_ps -group_path_count 200 -endpoint_path_count 1] {
         set moves {}
+        lappend endpoints [get_property $path endpoint]
         set launch [register_of [get_full_name [get_property $path startpoint]]]
         set capture [register_of [get_full_name [get_property $path endpoint]]]
         if {$launch ne "NULL" && ![[$launch getMaster] isBlock]} {
@@ -389,8 +447,12 @@ proc mend_hold_by_clock {} {
         }
         lappend candidates $moves
     }
+    if {![llength $endpoints]} {
+        return 0
+    }
     set mended 0
     set trials 0
+    lassign [spread [latencies]] spread_now
     foreach moves $candidates {
         foreach move $moves {
             if {[incr trials] > $::hold_trials} {
@@ -399,8 +461,9 @@ proc mend_hold_by_clock {} {
             lassign $move inst step
             set flavour [flavour_of [[$inst getMaster] getName]]
             set index [expr {[lsearch -exact $flavours $flavour] + $step}]
+            set short [short_of_margin $endpoints]
             set tns [hold_tns]
-            if {$tns >= 0} {
+            if {$short >= 0} {
                 return $mended
             }
             if {$index < 0 || $index >= [llength $flavours] || ![swap $inst [lindex $flavours $index]]} {
@@ -409,10 +472,12 @@ proc mend_hold_by_clock {} {
             # A register's own flavour leaves its clock arrival as it was
             set worst 0
             if {[$inst findITerm CLK] eq "NULL"} {
-                lassign [spread [arrivals]] mean worst
+                lassign [spread [latencies]] worst
             }
-            if {[hold_tns] > $tns && [worst_slack max] >= min(0, $setup_before) && abs($worst) <= $target_ps + 5} {
-                puts [format "Hold move %d: %s to %s, hold TNS %.1f ps" $mended [$inst getName] [lindex $flavours $index] [hold_tns]]
+            if {[short_of_margin $endpoints] > $short && [hold_tns] >= $tns && [worst_slack max] >= $::setup_floor_ps
+                    && abs($worst) <= max($::spread_limit_ps, abs($spread_now))} {
+                puts [format "Hold move %d: %s to %s, %.1f ps short of the margin, hold TNS %.1f ps" $mended [$inst getName] \
+                    [lindex $flavours $index] [short_of_margin $endpoints] [hold_tns]]
                 incr mended
                 break
             }
@@ -427,6 +492,13 @@ foreach mode $modes {
         shift_case 1
     }
     for {set round 0} {$round < 4} {incr round} {
+        if {$mode eq "shift"} {
+            shift_case 0
+        }
+        update_hold_margin
+        if {$mode eq "shift"} {
+            shift_case 1
+        }
         if {![mend_hold_by_clock]} {
             break
         }
