@@ -214,13 +214,12 @@ set hold_before [worst_slack min]
 # The port budgets' reference register differs between the flow's sessions and sign-off's; each margin
 # takes the difference on (flow/scripts/wred_top/port_reference.tcl).
 source $::env(FLOW_DIR)/scripts/wred_top/port_reference.tcl
-set offsets [reference_offsets]
 # Setup keeps 3 ps besides, since a pass's +0.5 ps once read -0.3 ps at sign-off (run top-signoff-3), and
 # hold 2 ps.
-# The offsets move with the clock moves, so the hold margin is measured again before each hold round.
-set setup_margin_ps [expr {3 + abs([dict get $offsets slow])}]
+# The offsets move with the clock moves, so both margins are measured again before each hold round.
 proc update_hold_margin {} {
     set offsets [reference_offsets]
+    set ::setup_margin_ps [expr {3 + abs([dict get $offsets slow])}]
     set ::hold_margin_ps [expr {2 + abs([dict get $offsets fast])}]
     puts [format "Reference register's offset from sign-off's: %+.2f ps at SS, %+.2f ps at FF; margins %.2f ps setup, %.2f ps hold" \
         [dict get $offsets slow] [dict get $offsets fast] $::setup_margin_ps $::hold_margin_ps]
@@ -229,11 +228,22 @@ update_hold_margin
 # Setup may not fall below its margin, or below where it began
 set setup_floor_ps [expr {min($setup_margin_ps, $setup_before)}]
 
+# The SDC's reference register keeps its clock: a move on its clock path shifts every port budget in the
+# flow's session and none in sign-off's (a hold move there put the two 20.9 ps apart at SS).
+set reference_pin [lindex [array get ::clock_arrival::chosen core_clk,*] 1]
+set fixed {}
+foreach buffer [clock_path [sta::sta_to_db_inst [$reference_pin instance]]] {
+    dict set fixed [$buffer getName] 1
+}
+puts "Reference register [sta::get_full_name $reference_pin], [dict size $fixed] clock buffers held"
+
 set moves {}
 if {$eco_pass eq "balance"} {
-    # A move may cost setup down to 30 ps below its floor, which the data paths then win back by flavour;
-    # where they can't, the moves are undone below, last first.
-    set balance_floor_ps [expr {$setup_floor_ps - 30}]
+    # A move may cost setup down to 60 ps below its floor, which the data paths then win back by flavour;
+    # where they can't, the moves are undone below, last first. With 30 ps, the balance after routing
+    # stopped with a port register 61.8 ps early at SS, behind clock buffers that were all of the slowest
+    # flavour but the region's own.
+    set balance_floor_ps [expr {$setup_floor_ps - 60}]
     set tried {}
     for {set step 0} {$step < 300} {incr step} {
         lassign [spread [latencies]] worst name corner squares
@@ -243,6 +253,9 @@ if {$eco_pass eq "balance"} {
         set step_direction [expr {$worst < 0 ? 1 : -1}]
         set moved 0
         foreach inst [dict get $paths $name] {
+            if {[dict exists $fixed [$inst getName]]} {
+                continue
+            }
             set flavour [flavour_of [[$inst getMaster] getName]]
             set index [expr {[lsearch -exact $flavours $flavour] + $step_direction}]
             if {$index < 0 || $index >= [llength $flavours] || [dict exists $tried [$inst getName]/$index]} {
@@ -436,13 +449,17 @@ proc mend_hold_by_clock {} {
         if {$launch ne "NULL" && ![[$launch getMaster] isBlock]} {
             lappend moves [list $launch 1]
             foreach buffer [clock_path $launch] {
-                lappend moves [list $buffer 1]
+                if {![dict exists $::fixed [$buffer getName]]} {
+                    lappend moves [list $buffer 1]
+                }
             }
         }
         if {$capture ne "NULL" && ![[$capture getMaster] isBlock]} {
             lappend moves [list $capture -1] [list $capture 1]
             foreach buffer [clock_path $capture] {
-                lappend moves [list $buffer -1]
+                if {![dict exists $::fixed [$buffer getName]]} {
+                    lappend moves [list $buffer -1]
+                }
             }
         }
         lappend candidates $moves
