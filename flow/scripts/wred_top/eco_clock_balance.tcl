@@ -215,12 +215,13 @@ set hold_before [worst_slack min]
 # takes the difference on (flow/scripts/wred_top/port_reference.tcl).
 source $::env(FLOW_DIR)/scripts/wred_top/port_reference.tcl
 # Setup keeps 3 ps besides, since a pass's +0.5 ps once read -0.3 ps at sign-off (run top-signoff-3), and
-# hold 2 ps.
+# hold 3 ps besides the largest offset at any corner: with the offset at FF alone, shift mode's hold missed
+# by 1.5 ps at SS on input paths that a region's slowest buffers clock late (run top-signoff-5).
 # The offsets move with the clock moves, so both margins are measured again before each hold round.
 proc update_hold_margin {} {
     set offsets [reference_offsets]
     set ::setup_margin_ps [expr {3 + abs([dict get $offsets slow])}]
-    set ::hold_margin_ps [expr {2 + abs([dict get $offsets fast])}]
+    set ::hold_margin_ps [expr {3 + [hold_offset $offsets]}]
     puts [format "Reference register's offset from sign-off's: %+.2f ps at SS, %+.2f ps at FF; margins %.2f ps setup, %.2f ps hold" \
         [dict get $offsets slow] [dict get $offsets fast] $::setup_margin_ps $::hold_margin_ps]
 }

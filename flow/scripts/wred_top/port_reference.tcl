@@ -23,3 +23,8 @@ proc reference_offsets {} {
     }
     return $offsets
 }
+
+# The largest offset at any corner, in ps, which a hold margin takes on: hold is checked at every corner.
+proc hold_offset {offsets} {
+    tcl::mathfunc::max {*}[lmap {corner offset} $offsets {expr {abs($offset)}}]
+}
