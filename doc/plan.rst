@@ -222,12 +222,27 @@ shared ECO. First, any register clock pin still above 50 ps of slew at TT moves 
 its leaf driver placed among such pins (in groups no wider than 20 um), and only the changed
 nets are routed again. With no such pin, nothing changes. Then no wire changes: a buffer's
 flavour (SLVT, LVT or RVT) changes its delay but not its footprint or pins. Clock buffers
-step one flavour at a time, on the clock path of the port register farthest from the mean at
-SS, while the spread shrinks and until every port register is within 30 ps of the mean.
-Setup (with 3 ps of margin) and hold (2 ps) misses are then mended the same way, a data path
-cell first, then the launch register or its clock a flavour slower, or the capture register
-or its clock the other way. The shared ECO then buffers what is still missed, which reroutes
-the top once more, and only if it must.
+step one flavour at a time, on the clock path of the port register farthest from the mean,
+while the spread shrinks and until every port register is within 35 ps of the mean at every
+corner. The spread is read as sign-off reads it, with the SDC helper's own measure: each
+register's latency midway between its early and late arrival, against the mean over all of
+the top's registers (the port registers' own mean was 12 to 17 ps later, run top-route-4).
+A move may cost setup down to 60 ps below its floor, which data path flavours and the
+shared ECO's setup repair win back; moves that leave setup missed are undone, last first.
+Setup and hold misses are then mended the same way, a data path cell first, then the launch
+register or its clock a flavour slower, or the capture register or its clock the other way,
+with the spread allowed up to 46 ps. The shared ECO then buffers what is still missed and
+reroutes the top, and since that reroute moves every wire, the flavour passes run once more
+on its result (stage 6_3), changing no wire.
+
+The SDC's port budgets count from the clock of one register, the one nearest the mean at
+every loaded corner at once. The flow's sessions load every corner, while sign-off loads one
+a session and takes the register nearest that corner's mean, so the two count from clocks a
+few ps apart (2.75 ps at FF on the top of top-route-3, where the flow read -0.6 ps of hold and
+sign-off -3.4 ps). The clock ECO's margins take that offset on: setup keeps 3 ps plus the
+offset at SS, and hold 3 ps plus the largest offset at any corner, the shared ECO's hold
+repair at the top included. The SDC's reference register keeps its clock path through the
+ECO, since a move there shifts every budget in the flow's session and none in sign-off's.
 
 Shift paths are timed in the flow in func mode, with the scan enable port left free and the
 scan flops' SE pins held high. OpenSTA passes no clock edge through a clock gate whose SE is
