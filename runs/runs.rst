@@ -210,3 +210,32 @@ reach the stage that measures them.
      - 0
      - 0 router violations
      - 439.78 x 360.72 um
+   * - `top-route-4 <top-route-4.rst>`_, `top-signoff-5 <top-signoff-5.rst>`_
+     - ``wred_top``
+     - clock ECO measured as sign-off measures, again from stage 6_2, then a full sign-off run
+     - +5.6 (flow), +6.2 (sign-off)
+     - 0 (sign-off)
+     - +0.7 func, -1.5 shift (sign-off, SS, 3 endpoints)
+     - 0
+     - 0 router violations, sign-off DRC clean
+     - 439.78 x 360.72 um
+   * - `top-route-5 <top-route-5.rst>`_, `top-signoff-6 <top-signoff-6.rst>`_
+     - ``wred_top``
+     - hold margins at every corner, again from stage 6_2, then a full sign-off run (SIGNOFF
+       PASS)
+     - +7.3 (flow), +4.5 (sign-off)
+     - 0 (sign-off)
+     - +1.3 (sign-off, FF, shift)
+     - 0
+     - 0 router violations, sign-off DRC clean
+     - 439.78 x 360.72 um
+   * - `top-final-signoff-3 <top-final-signoff-3.rst>`_
+     - ``wred_top`` final revision
+     - the top of top-route-5 with the final partition's views, then a sign-off run
+       (SIGNOFF OPEN on frozen, a 'tool:' row, and levels)
+     - +4.5 (sign-off)
+     - 0 (sign-off)
+     - +1.3 (sign-off, FF, shift)
+     - 0
+     - 0 router violations, sign-off DRC clean
+     - 439.78 x 360.72 um

@@ -59,15 +59,15 @@ wred_top_final,bench_events_per_kcycle,1000
 wred_top_final,bench_max_latency_cycles,13
 wred_top_final,bench_window_end_ns,4650
 wred_top_final,bench_window_start_ns,2650
-wred_top_final,cell_area_um2,3163.35
+wred_top_final,cell_area_um2,3177.13
 wred_top_final,core_area_um2,157773
 wred_top_final,die_area_um2,158636
 wred_top_final,excepted_endpoints,0
 wred_top_final,exceptions,5
-wred_top_final,hold_slack_ns,-0.004528
+wred_top_final,hold_slack_ns,0.001271
 wred_top_final,period_ns,1
-wred_top_final,power_mw,912.207
-wred_top_final,setup_slack_ns,0.006382
+wred_top_final,power_mw,912.224
+wred_top_final,setup_slack_ns,0.00446
 wred_top_final,synth_cells,10724
 wred_top_final,timed_endpoints,21626
-wred_top_final,wire_length_um,279126
+wred_top_final,wire_length_um,279425
