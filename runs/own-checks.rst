@@ -142,3 +142,39 @@ On the rebuilt top
      - pass
 
 The final revision's own checks were not run on this build.
+
+On the top that signs off
+-------------------------
+
+``make own-checks`` on top-route-5 (run top-signoff-6) and signoff-4, and the same with
+the final revision's folders (run top-final-signoff-3 and final-2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - base revision
+     - final revision
+   * - scan shift simulation
+     - pass, partition (four chains, 11 s) and top (eight chains, 725 s)
+     - pass, partition (four chains) and top (eight chains)
+   * - four-state simulation
+     - pass, RTL and netlist
+     - pass, RTL and netlist
+   * - flat timing
+     - fail: setup +4.5 ps at SS (as sign-off), hold -0.4 ps at FF on four paths from
+       ``u_partition_6`` ``decision_data`` registers to the top's ``return_data`` registers,
+       -1.2 ps in all
+     - fail: setup +4.5 ps at SS, hold -2.8 ps at FF on one path, ``u_partition_6``
+       ``config_response_data[0]`` to ``response_data[102]``
+   * - targets
+     - pass
+     - fail: partition utilization 50.2% against 48% (the pending goal)
+   * - ``make frozen-top``
+     -
+     - pass, the final top's database equals the base top's byte for byte
+
+Both flat timing misses are on paths from a partition's output register to a top register,
+where the top's flow and sign-off read the partition's timing view and keep the clock ECO's
+hold margin, and flat timing reads the partition's own clock tree and output path a few ps
+faster. They stay open.

@@ -151,7 +151,8 @@ gives the top's clock arrivals at every partition and region on extracted parasi
   `make frozen-top` compares the two databases instead, and `make signoff` runs it.
 - Flat timing across the hierarchy (an own check) misses hold by 0.4 ps at FF on four paths
   from a partition's `decision_data` register to the top's `return_data` register of the same
-  pipe (run top-signoff-6). Sign-off and the flow time the partition by its view, where these
+  pipe (run top-signoff-6), and by 2.8 ps on one partition-to-top path in the final revision
+  (runs/own-checks.rst). Sign-off and the flow time the partition by its view, where these
   paths keep the clock ECO's hold margin; flat, the partition's clock and output path read a
   few ps faster. The fix is a hold margin for partition-to-top paths in the clock ECO, or
   views that carry the flat delays; neither has been run.
