@@ -52,8 +52,8 @@ The block is placed in R0. Its routing uses M1 to M7 and its power pins are M7 s
 which the chip's grid connects from above. The static IR-drop budget of the block is 1.5%
 of the supply, half of the 3% budget, so the chip's grid down to the block's M7 pins must
 keep its own drop within the other 1.5%. Sign-off puts the base revision at 896.9 mW at TT,
-111.0 mW for each partition, and its static drop at 0.63% of VDD and 0.60% of VSS (run
-top-signoff-3).
+111.0 mW for each partition, and its static drop at 0.64% of VDD and 0.61% of VSS (run
+top-signoff-6).
 
 All sixteen streams are on the south edge, pipe 0 at the west end, each pipe's 79 pins
 together in the order of the interface's pin list. The queue manager should sit south of
@@ -104,14 +104,18 @@ the phase of the intervals reads register 0x06.
 
 The final partition is larger (25,709 synthesized cells against 22,020) and stands at 50%
 utilization in the frozen outline (run final-2), against the 48% that its budget allows.
-Its own run gives it 112.9 mW, against 111.0 mW for the base partition. The final top's IR
-drop has not been judged with the partitions' current (run top-final-signoff-1).
+Its own run gives it 112.9 mW, against 111.0 mW for the base partition, and the final top
+912.2 mW, with a static drop of 0.64% of VDD and 0.61% of VSS (run top-final-signoff-3).
 
 Open
 ----
 
-Neither revision is signed off. Both tops miss setup by 0.3 ps on one input path at SS
-(``pipe2_event_valid``) and the clock-pin slew limit of 60 ps at TT on 12 registers at the
-south strip's west end (71.7 ps), in runs top-signoff-3 and top-final-signoff-1. The final
-partition misses its utilization budget. Until these close, the views are for floorplanning
-and early timing of the chip, not for its sign-off.
+The base revision signs off at both levels (runs signoff-4 and top-signoff-6): setup +4.5
+ps at SS and hold +1.3 ps at FF at the top, port registers within 44.8 ps of the mean clock
+arrival. Its views are those of a signed-off block, with one reservation: flat timing across
+the hierarchy misses hold by 0.4 ps at FF on four paths from a partition's
+``decision_data`` register to the top's ``return_data`` register, which the partition's
+timing view does not show. The final revision is not signed off: its partition misses its
+utilization budget (50.2% against 48%), its top's frozen check is refused by the sign-off
+tool for a database equal to the base top's, and flat timing misses hold by 2.8 ps at FF on
+one partition-to-top path. Its views are for floorplanning and early timing of the chip.
