@@ -171,7 +171,7 @@ gives the top's clock arrivals at every partition and region on extracted parasi
   cycles each, which the idle times of the specification need. With `SUBSCRIBERS` at 2,048
   the scrub reaches only subscribers 0 to 1,023, which the specification does not yet say.
 - Surviving mutants that the pins cannot show, from the partition's draw (signoff-3, and the
-  same kinds in the final partition, run final-2) and the top's draw (top-signoff-3, and the same three in top-signoff-4):
+  same kinds in the final partition, run final-2) and the top's draw (top-signoff-3, and the same three in top-signoff-4 and top-signoff-6):
   - A scan enable stuck at 1 on the gate of subscriber bank column 0's write-back register
     lets it load in slots that write no bank of that column, and neither the banks nor the
     read bypass use its word in such a slot.
