@@ -108,25 +108,20 @@ route: global_route
 ECO_INPUTS := flow/scripts/eco.tcl flow/scripts/eco_extract.tcl flow/scripts/net_names.tcl
 ECO_RUN := sh -c '$(OPENROAD) flow/scripts/eco_extract.tcl && $(OPENROAD) flow/scripts/eco.tcl'
 ECO_EXTRACT := flow/scripts/net_names.tcl flow/scripts/wred_top/eco_extract.tcl
-CLOCK_ECO := flow/scripts/wred_top/eco_clock_balance.tcl flow/scripts/wred_top/port_reference.tcl
+CLOCK_ECO := flow/scripts/wred_top/eco_clock_balance.tcl flow/scripts/wred_top/port_reference.tcl \
+	flow/scripts/wred_top/view_hold.tcl
 # The clock ECO's flavour passes on a routed top database: the database, its extracted copy, the balance
 # pass's output and the mend pass's output
 clock_eco = sh -c 'ECO_INPUT=$(1) ECO_OUTPUT=$(2) $(OPENROAD) flow/scripts/wred_top/eco_extract.tcl && \
 	ECO_PASS=balance ECO_INPUT=$(2) ECO_SPEF=$(2) ECO_OUTPUT=$(3) $(OPENROAD) flow/scripts/wred_top/eco_clock_balance.tcl && \
 	ECO_PASS=mend ECO_INPUT=$(3) ECO_SPEF=$(2) ECO_OUTPUT=$(4) $(OPENROAD) flow/scripts/wred_top/eco_clock_balance.tcl'
-ifeq ($(LEVEL)$(SUFFIX),wred_top_final)
-# The final top is the base top as routed, with the final partition's views: its own logic does not change.
-eco_trim: block
-	$(MAKE) eco_trim LEVEL=wred_top REVISION=base
-	$(STAGE) $(B)/6_3_trim.stamp $(B)/logs/6_3_trim.log build/wred_top/6_3_trim.stamp $(BLOCK_STAMP) -- \
-		cp build/wred_top/6_3_trim.odb $(B)/6_3_trim.odb
-else ifeq ($(LEVEL),wred_top)
+ifeq ($(LEVEL),wred_top)
 # At the top the clock ECO comes first, since it changes no wire unless a clock pin's slew calls for it,
 # and the shared ECO then buffers only what extraction still shows, with a hold margin, and reroutes the top.
 eco: eco_clock
 	$(STAGE) $(B)/6_eco.stamp $(B)/logs/6_eco.log $(B)/6_2_clock_balance.stamp \
 		$(OPEN) $(SDC) flow/scripts/eco.tcl flow/scripts/wred_top/eco.tcl flow/scripts/wred_top/port_reference.tcl \
-		$(ECO_EXTRACT) -- \
+		flow/scripts/wred_top/view_hold.tcl $(ECO_EXTRACT) -- \
 		sh -c 'ECO_INPUT=6_2_clock_balance ECO_OUTPUT=6_0_eco_input $(OPENROAD) flow/scripts/wred_top/eco_extract.tcl && \
 			$(OPENROAD) flow/scripts/wred_top/eco.tcl'
 
@@ -152,10 +147,21 @@ eco_clock_sinks: route
 		sh -c 'ECO_INPUT=5_2_route ECO_OUTPUT=6_1_clock_sinks_input $(OPENROAD) flow/scripts/wred_top/eco_extract.tcl && \
 			$(OPENROAD) flow/scripts/wred_top/eco_clock_sinks.tcl'
 
+ifeq ($(LEVEL)$(SUFFIX),wred_top_final)
+# The final top starts from the base top as it leaves its clock ECO, with the final partition's views: its
+# own logic does not change, and only the shared ECO's hold buffers and the flavour passes follow, so that
+# no cell of the base top moves.
+eco_clock: block
+	$(MAKE) eco_trim LEVEL=wred_top REVISION=base
+	$(STAGE) $(B)/6_2_clock_balance.stamp $(B)/logs/6_2_clock_balance.log build/wred_top/6_3_trim.stamp \
+		$(BLOCK_STAMP) -- \
+		cp build/wred_top/6_3_trim.odb $(B)/6_2_clock_balance.odb
+else
 eco_clock: eco_clock_sinks
 	$(STAGE) $(B)/6_2_clock_balance.stamp $(B)/logs/6_2_clock_balance.log $(B)/6_1_clock_sinks.stamp \
 		$(OPEN) $(SDC) $(ECO_EXTRACT) $(CLOCK_ECO) -- \
 		$(call clock_eco,6_1_clock_sinks,6_2_clock_balance_input,6_2_balance,6_2_clock_balance)
+endif
 
 # At the top the final stage reads the last clock ECO pass's database
 ifeq ($(LEVEL),wred_top)
@@ -205,23 +211,41 @@ placed_views: global_place
 block_gds:
 	$(MAKE) gds LEVEL=wred_partition REVISION=$(REVISION)
 
-# Both levels of both revisions to GDS, then the sign-off runs and the project's own checks. Every step
-# runs even when an earlier one fails, and the target fails at the end if any did.
+# Both levels of both revisions to GDS, then the sign-off runs and the project's own checks. Each sign-off run
+# starts as soon as its configuration is built, beside the builds that follow; the final revision's runs wait
+# for the final top, whose build writes the final sources afresh. With -k, a run that fails stops none of the
+# others, and the target fails at the end if any did. Each build runs one stage at a time (-j1), since two
+# stages of one level side by side would share its files.
 SIGNOFF_JOBS ?= 4
+SIGNOFF_CONFIGS := wred_partition wred_top wred_partition_final wred_top_final
+.PHONY: built-partition built-top built-partition-final built-top-final own-checks-base own-checks-final \
+	$(addprefix signoff-,$(SIGNOFF_CONFIGS))
 signoff:
-	$(MAKE) gds abstract LEVEL=wred_partition
-	$(MAKE) gds LEVEL=wred_top
-	$(MAKE) gds abstract LEVEL=wred_partition REVISION=final
-	$(MAKE) gds LEVEL=wred_top REVISION=final
 	failed=0; \
-	for config in wred_partition wred_top wred_partition_final wred_top_final; do \
-		signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) --out build/signoff/$$config || failed=1; \
-	done; \
-	$(MAKE) own-checks || failed=1; \
-	$(MAKE) own-checks OWN_PARTITION=build/wred_partition_final OWN_TOP=build/wred_top_final \
-		OWN_DESIGN_JSON=design_final.json OWN_START_LIMIT=48 || failed=1; \
-	$(MAKE) frozen-top || failed=1; \
+	$(MAKE) -k -j 4 $(addprefix signoff-,$(SIGNOFF_CONFIGS)) || failed=1; \
+	$(MAKE) -k -j 2 own-checks-base own-checks-final || failed=1; \
 	exit $$failed
+
+built-partition:
+	$(MAKE) -j1 gds abstract LEVEL=wred_partition
+built-top: built-partition
+	$(MAKE) -j1 gds LEVEL=wred_top
+built-partition-final: built-partition
+	$(MAKE) -j1 gds abstract LEVEL=wred_partition REVISION=final
+built-top-final: built-top built-partition-final
+	$(MAKE) -j1 gds LEVEL=wred_top REVISION=final
+
+signoff-wred_partition: built-partition
+signoff-wred_top: built-top
+signoff-wred_partition_final signoff-wred_top_final: built-top-final
+$(addprefix signoff-,$(SIGNOFF_CONFIGS)):
+	signoff run signoff/$(@:signoff-%=%).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(@:signoff-%=%)
+
+own-checks-base:
+	$(MAKE) own-checks
+own-checks-final:
+	$(MAKE) own-checks OWN_PARTITION=build/wred_partition_final OWN_TOP=build/wred_top_final \
+		OWN_DESIGN_JSON=design_final.json OWN_START_LIMIT=48
 
 -include scripts/signoff.mk
 

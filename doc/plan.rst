@@ -244,6 +244,20 @@ offset at SS, and hold 3 ps plus the largest offset at any corner, the shared EC
 repair at the top included. The SDC's reference register keeps its clock path through the
 ECO, since a move there shifts every budget in the flow's session and none in sign-off's.
 
+The top's sessions time each partition by its Liberty view, and flat timing across the
+hierarchy (the project's own check) reads the same paths from the partition's netlist and
+parasitics. At FF the views' clock-to-output arcs came out 4.1 to 6.0 ps slower than the flat
+paths on every partition output of the base revision, and 4.2 to 8.1 ps slower with the
+final partition's views (top-signoff-6 and top-final-signoff-3, compared pin by pin). A hold
+repair to the flow's margin therefore left flat timing 0.4 ps short (base) and 2.8 ps short
+(final) on paths from a partition into the top's ``return_data`` and ``response_data``
+registers. The top's ECO sessions give the registers that any partition output reaches
+through logic 9 ps of hold uncertainty besides the clock's (``flow/scripts/wred_top/view_hold.tcl``),
+so that every repair, mend and check keeps the difference. The final top starts from the
+base top as it leaves its clock ECO and goes through the shared ECO and the flavour passes
+again with the final partition's views: it gains hold buffers and flavour changes only, and
+no cell of the base top moves.
+
 Shift paths are timed in the flow in func mode, with the scan enable port left free and the
 scan flops' SE pins held high. OpenSTA passes no clock edge through a clock gate whose SE is
 held at 1, so with the port held high the registers behind the gates lose their clock (1,147

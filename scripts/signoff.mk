@@ -15,7 +15,7 @@ OWN_START_LIMIT ?= 44
 # The newest netlist and database of a level, from placement on, so the chains are stitched
 newest = $(lastword $(sort $(wildcard $(1)/[3-9]_*.$(2))))
 
-.PHONY: own-checks scan-sim xprop-sim flat-timing targets frozen-top
+.PHONY: own-checks scan-sim xprop-sim flat-timing targets
 
 own-checks:
 	$(MAKE) -k -f $(firstword $(MAKEFILE_LIST)) scan-sim xprop-sim flat-timing targets
@@ -53,9 +53,3 @@ targets:
 	PARTITION_SPEF_DIR=$(wildcard $(OWN_PARTITION_SIGNOFF)/parasitics) TOP_SPEF_DIR=$(wildcard $(OWN_TOP_SIGNOFF)/parasitics) \
 	START_LIMIT=$(OWN_START_LIMIT) OUT=$(OWN_OUT)/targets scripts/targets.sh $(OWN_PARTITION)/2_1_floorplan.odb \
 		$(call newest,$(OWN_PARTITION),odb) $(call newest,$(OWN_TOP),odb)
-
-# The final top's database is the base top's, byte for byte, since only the partitions' views differ.
-# Sign-off's frozen check refuses a start that equals the layout it judges, so this comparison stands in.
-FROZEN_BASE ?= build/wred_top/7_final.odb
-frozen-top:
-	cmp $(FROZEN_BASE) build/wred_top_final/7_final.odb && echo "FROZEN TOP PASS: the final top's database equals the base top's"

@@ -4,11 +4,12 @@ design = "design_final.json"
 # The top's layout holds eight partitions: every tool's time-out is four times the default
 patience = 4
 
-# The top's own logic does not change, so nothing of it may move
+# The top's own logic does not change: the final top is the base top with hold buffers and flavour changes
+# for the final partition's views, and no cell of the base top may move
 [frozen]
 start = "build/wred_top/7_final.odb"
 keep = ["pins", "pin_order", "outline", "placement"]
-reason = "the final revision changes the partitions only"
+reason = "the final revision changes the partitions; the top only gains hold buffers and changes flavours"
 
 [files]
 # The top's own RTL is the same in both revisions, so its synthesized netlist is the base one

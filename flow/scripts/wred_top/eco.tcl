@@ -20,4 +20,12 @@ proc repair_timing {args} {
     }
     uplevel 1 [list shared_repair_timing {*}$args]
 }
+# Registers fed by partition outputs keep the views' hold difference besides (flow/scripts/wred_top/view_hold.tcl),
+# set as soon as the shared script has read the SDC, so that its check for misses sees it too
+source $::env(FLOW_DIR)/scripts/wred_top/view_hold.tcl
+rename read_sdc shared_read_sdc
+proc read_sdc {args} {
+    uplevel 1 [list shared_read_sdc {*}$args]
+    view_hold_margin
+}
 source $::env(FLOW_DIR)/scripts/eco.tcl

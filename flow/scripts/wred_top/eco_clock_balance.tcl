@@ -21,6 +21,9 @@ read_constraints func
 foreach corner $stage_corners {
     read_spef -corner $corner $spef
 }
+# Registers fed by partition outputs keep the views' hold difference (flow/scripts/wred_top/view_hold.tcl)
+source $::env(FLOW_DIR)/scripts/wred_top/view_hold.tcl
+view_hold_margin
 
 proc input_of {inst} {
     foreach name {A CLK} {
