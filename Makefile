@@ -212,10 +212,11 @@ block_gds:
 	$(MAKE) gds LEVEL=wred_partition REVISION=$(REVISION)
 
 # Both levels of both revisions to GDS, then the sign-off runs and the project's own checks. Each sign-off run
-# starts as soon as its configuration is built, beside the builds that follow; the final revision's runs wait
-# for the final top, whose build writes the final sources afresh. With -k, a run that fails stops none of the
-# others, and the target fails at the end if any did. Each build runs one stage at a time (-j1), since two
-# stages of one level side by side would share its files.
+# starts as soon as its configuration and its partition's run are done, beside the builds and runs that
+# follow; the final revision's runs wait for the final top, whose build writes the final sources afresh.
+# With -k, a run that fails stops none of the others that don't need it, and the target fails at the end if
+# any did. Each build runs one stage at a time (-j1), since two stages of one level side by side would share
+# its files.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_CONFIGS := wred_partition wred_top wred_partition_final wred_top_final
 .PHONY: built-partition built-top built-partition-final built-top-final own-checks-base own-checks-final \
@@ -235,9 +236,12 @@ built-partition-final: built-partition
 built-top-final: built-top built-partition-final
 	$(MAKE) -j1 gds LEVEL=wred_top REVISION=final
 
+# A top's levels check reads its partition's own run, and a run empties its folder as it starts: each top's
+# run follows its partition's (beside them, the top read no partition run and 9 mW of power).
 signoff-wred_partition: built-partition
-signoff-wred_top: built-top
-signoff-wred_partition_final signoff-wred_top_final: built-top-final
+signoff-wred_top: built-top signoff-wred_partition
+signoff-wred_partition_final: built-top-final
+signoff-wred_top_final: built-top-final signoff-wred_partition_final
 $(addprefix signoff-,$(SIGNOFF_CONFIGS)):
 	signoff run signoff/$(@:signoff-%=%).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(@:signoff-%=%)
 
