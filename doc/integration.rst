@@ -35,15 +35,19 @@ paths inside a partition, and a flat run needs both netlists.
      - ``LEVEL_pins.csv`` (name, direction, edge, layer, position)
 
 Each revision (base, and final with idle decay) has its own set. The outlines and pins of
-the two revisions are the same, and the top's own cells stand in the same places, so the
+the two revisions are the same, and the top's own cells stand in the same places (the final
+top adds one hold buffer and changes some cells' flavours, run top-final-route-1), so the
 final revision drops into the base revision's slot on the chip.
 
 The timing views are of func mode. A partition's view keeps setup and hold checks on its
 scan inputs, which the low scan enable disables at the first flop of each chain, so a run
 that times the top on the partition's views should drop them in func mode, as the top's
-own constraints do where a partition is a view. The SRAMs' timing and power are the kit's
-estimates (typical view only, derated by 10% at every corner), so every figure that
-involves an SRAM is an estimate.
+own constraints do where a partition is a view. At FF the partition's view reads 4 to 8 ps
+more hold slack on its outputs than its netlist and parasitics do flat (doc/plan.rst, Clocks
+and modes): the top keeps 9 ps of extra hold margin at the registers that partition outputs
+feed, and a run that times the top on the partition's views should allow the same. The
+SRAMs' timing and power are the kit's estimates (typical view only, derated by 10% at every
+corner), so every figure that involves an SRAM is an estimate.
 
 Placement and power
 -------------------
@@ -53,7 +57,7 @@ which the chip's grid connects from above. The static IR-drop budget of the bloc
 of the supply, half of the 3% budget, so the chip's grid down to the block's M7 pins must
 keep its own drop within the other 1.5%. Sign-off puts the base revision at 896.9 mW at TT,
 111.0 mW for each partition, and its static drop at 0.64% of VDD and 0.61% of VSS (run
-top-signoff-6).
+make-signoff-1).
 
 All sixteen streams are on the south edge, pipe 0 at the west end, each pipe's 79 pins
 together in the order of the interface's pin list. The queue manager should sit south of
@@ -105,17 +109,16 @@ the phase of the intervals reads register 0x06.
 The final partition is larger (25,709 synthesized cells against 22,020) and stands at 50%
 utilization in the frozen outline (run final-2), against the 48% that its budget allows.
 Its own run gives it 112.9 mW, against 111.0 mW for the base partition, and the final top
-912.2 mW, with a static drop of 0.64% of VDD and 0.61% of VSS (run top-final-signoff-3).
+912.2 mW, with a static drop of 0.64% of VDD and 0.61% of VSS (run make-signoff-1).
 
 Open
 ----
 
-The base revision signs off at both levels (runs signoff-4 and top-signoff-6): setup +4.5
-ps at SS and hold +1.3 ps at FF at the top, port registers within 44.8 ps of the mean clock
-arrival. Its views are those of a signed-off block, with one reservation: flat timing across
-the hierarchy misses hold by 0.4 ps at FF on four paths from a partition's
-``decision_data`` register to the top's ``return_data`` register, which the partition's
-timing view does not show. The final revision is not signed off: its partition misses its
-utilization budget (50.2% against 48%), its top's frozen check is refused by the sign-off
-tool for a database equal to the base top's, and flat timing misses hold by 2.8 ps at FF on
-one partition-to-top path. Its views are for floorplanning and early timing of the chip.
+The base revision signs off at both levels (run make-signoff-1): setup +5.7 ps at SS and
+hold +0.7 ps at FF at the top, port registers within 44.0 ps of the mean clock arrival, and
+flat timing across the hierarchy passes with +1.9 ps of hold. Its views are those of a
+signed-off block. The final revision passes every check but one: its partition misses its
+utilization budget (50.2% against 48%) after three attempts, and its top's sign-off is open
+only because it follows that partition. Its flat timing passes (+3.6 ps of hold). Its views
+are complete and timed, but not signed off. The final bench does not yet test intervals of
+16,384 slots or more, or decay traffic on pipes 4 to 7 (README, Open).

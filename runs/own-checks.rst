@@ -178,3 +178,32 @@ Both flat timing misses are on paths from a partition's output register to a top
 where the top's flow and sign-off read the partition's timing view and keep the clock ECO's
 hold margin, and flat timing reads the partition's own clock tree and output path a few ps
 faster. They stay open.
+
+In run make-signoff-1
+---------------------
+
+``make signoff`` ran the own checks of both revisions after its sign-off runs, on the top of
+top-route-6 and the final top of top-final-route-1 (runs/make-signoff-1.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - base revision
+     - final revision
+   * - scan shift simulation
+     - pass, partition (four chains) and top (eight chains)
+     - pass, partition (four chains) and top (eight chains)
+   * - four-state simulation
+     - pass, RTL and netlist
+     - pass, RTL and netlist
+   * - flat timing
+     - pass: setup +5.7 ps at SS, hold +1.9 ps at FF, +8.3 ps across the partitions' edges
+     - pass: setup +4.3 ps at SS, hold +3.6 ps at FF, +8.6 ps across the edges
+   * - targets
+     - pass
+     - fail: partition utilization 50.2% against 48% (the pending goal)
+
+The flat hold misses above are closed by the top's extra hold margin at registers fed by
+partition outputs (run top-route-6). ``make frozen-top`` is gone: the final top is no longer
+the base top's database, and sign-off's own frozen check now judges it and passes.

@@ -239,3 +239,31 @@ reach the stage that measures them.
      - 0
      - 0 router violations, sign-off DRC clean
      - 439.78 x 360.72 um
+   * - `top-route-6 <top-route-6.rst>`_
+     - ``wred_top``
+     - extra hold margin at registers fed by partition outputs, again from stage 6_2
+     - +6.0 (flow), +5.7 (sign-off)
+     - 0 (sign-off)
+     - +0.7 (sign-off, FF, shift); flat +1.9
+     - 0
+     - 0 router violations
+     - 439.78 x 360.72 um
+   * - `top-final-route-1 <top-final-route-1.rst>`_
+     - ``wred_top`` final revision
+     - shared ECO and flavour passes on the base top with the final partition's views
+     - +5.5 (flow), +4.3 (sign-off)
+     - 0 (sign-off)
+     - +2.4 (sign-off, FF, shift); flat +3.6
+     - 0
+     - 0 router violations
+     - 439.78 x 360.72 um
+   * - `make-signoff-1 <make-signoff-1.rst>`_
+     - all four configurations
+     - ``make signoff`` on commit d9d8e06: SIGNOFF PASS for both base levels, SIGNOFF OPEN
+       for the final revision on the final partition's utilization alone
+     - +23.3 / +5.7 (base), +23.3 / +4.3 (final)
+     - 0
+     - +1.8 / +0.7 (base), +5.7 / +2.4 (final)
+     - 0
+     - sign-off DRC clean at every level
+     - frozen outlines
