@@ -57,7 +57,7 @@ which the chip's grid connects from above. The static IR-drop budget of the bloc
 of the supply, half of the 3% budget, so the chip's grid down to the block's M7 pins must
 keep its own drop within the other 1.5%. Sign-off puts the base revision at 896.9 mW at TT,
 111.0 mW for each partition, and its static drop at 0.64% of VDD and 0.61% of VSS (run
-make-signoff-1).
+make-signoff-2).
 
 All sixteen streams are on the south edge, pipe 0 at the west end, each pipe's 79 pins
 together in the order of the interface's pin list. The queue manager should sit south of
@@ -109,16 +109,15 @@ the phase of the intervals reads register 0x06.
 The final partition is larger (25,709 synthesized cells against 22,020) and stands at 50%
 utilization in the frozen outline (run final-2), against the 48% that its budget allows.
 Its own run gives it 112.9 mW, against 111.0 mW for the base partition, and the final top
-912.2 mW, with a static drop of 0.64% of VDD and 0.61% of VSS (run make-signoff-1).
+912.2 mW, with a static drop of 0.64% of VDD and 0.61% of VSS (run make-signoff-2).
 
 Open
 ----
 
-The base revision signs off at both levels (run make-signoff-1): setup +5.7 ps at SS and
+The base revision signs off at both levels (run make-signoff-2): setup +5.7 ps at SS and
 hold +0.7 ps at FF at the top, port registers within 44.0 ps of the mean clock arrival, and
 flat timing across the hierarchy passes with +1.9 ps of hold. Its views are those of a
 signed-off block. The final revision passes every check but one: its partition misses its
 utilization budget (50.2% against 48%) after three attempts, and its top's sign-off is open
 only because it follows that partition. Its flat timing passes (+3.6 ps of hold). Its views
-are complete and timed, but not signed off. The final bench does not yet test intervals of
-16,384 slots or more, or decay traffic on pipes 4 to 7 (README, Open).
+are complete and timed, but not signed off.

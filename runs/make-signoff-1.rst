@@ -103,7 +103,8 @@ enable stuck at 1), and three that the bench does not reach but the pins can sho
   at 1: a dequeue that empties a VLAN group entry is judged wrongly. The bench's decay
   traffic runs on pipes 0 to 3 only.
 
-These need better tests in the final bench, and are listed in the README until then.
+These got better tests in the final bench (run final-bench-1), and the next run,
+make-signoff-2, caught all three kinds.
 
 ``make handoff`` then wrote both tops' abstract views again (55 s each) and collected the
 hand-off views of both revisions in ``build/handoff/base`` and ``build/handoff/final``.

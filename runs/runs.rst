@@ -267,3 +267,23 @@ reach the stage that measures them.
      - 0
      - sign-off DRC clean at every level
      - frozen outlines
+   * - `final-bench-1 <final-bench-1.rst>`_
+     - final bench
+     - decay drain cases and traffic on all eight pipes, intervals of 16,384 and 32,768
+       slots on every partition; three mutants applied by hand, each caught
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `make-signoff-2 <make-signoff-2.rst>`_
+     - all four configurations
+     - ``make signoff`` on commit ae691f2, with the final bench of final-bench-1: verdicts and
+       figures as in make-signoff-1, the final top's mutants 30 of 30
+     - +23.3 / +5.7 (base), +23.3 / +4.3 (final)
+     - 0
+     - +1.8 / +0.7 (base), +5.7 / +2.4 (final)
+     - 0
+     - sign-off DRC clean at every level
+     - frozen outlines
