@@ -371,7 +371,7 @@ edge 102, and it accepts again at edge 103. The read acts in slot 102, after the
 both earlier events and before that of the event from edge 103. A packet for partition 0
 finds slot ``n + 2`` free on pipe 0, since pipe 0 is not ready then.
 
-The operation comes two slots after its packet, not one, because we decode the target
+The operation comes two slots after its packet, not one, because the target is decoded
 from pipe 0's pin register rather than from its pins. That way the ready of a pipe across
 the die does not depend on pipe 0's pins in the same cycle.
 

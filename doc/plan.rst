@@ -157,7 +157,7 @@ The configuration decoder takes kind-2 events out of pipe 0 and decodes the targ
 pipe 0's pin register. It drops the target pipe's ready for one cycle, from the edge after
 the packet enters the pin register, and sends the operation on the configuration bus
 through two registers so that it reaches the partition with that empty slot, two slots
-after the packet. We decode from the pin register rather than from the pins because the
+after the packet. The decode reads the pin register rather than the pins because the
 ready registers of the far pipes lie up to 400 um away, and a decode at the pins left too
 little of the cycle to reach them. The response joins pipe 0's decisions in the place of
 that slot, behind every earlier pipe-0 decision.
@@ -346,7 +346,7 @@ point where the current enters a pin and its nearest crossing adds about 6.8 mV.
 Sign-off treats a partition as one load and takes its current into the middle of each supply
 pin, which lies on the partition's vertical centre line. With M7 pairs every 10.8 um, the
 nearest strap of a rail was between 0.1 and 3.1 um from that line, depending on the column,
-and the partitions read 1.4 to 14.9 mV. We therefore set the M7 pitch to a tenth of the column
+and the partitions read 1.4 to 14.9 mV. The M7 pitch is therefore a tenth of the column
 pitch, 107.04 / 10 = 10.704 um, with one VDD and VSS pair astride the centre line of every
 column. Each strap's centre is then 0.352 um from the line, and every partition reads 3.7 mV.
 The same pitch puts a pair in the middle of each vertical channel. If a partition's current is

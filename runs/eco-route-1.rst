@@ -3,8 +3,8 @@ eco-route-1: routing only an ECO's nets on the routed partition
 
 The ECO stages route the nets whose pins changed with ``global_route -end_incremental`` and
 ``detailed_route`` on the whole database. At the top's clock sink stage that took the router's
-first pass 15 minutes at 10 threads and left 957 violations, for 19 changed nets. We ran a test
-ECO on the routed base partition of signoff-4, in the way the ECO stages open and legalize it,
+first pass 15 minutes at 10 threads and left 957 violations, for 19 changed nets. A test
+ECO ran on the routed base partition of signoff-4, in the way the ECO stages open and legalize it,
 once with that method and once with ``flow/scripts/eco_route.tcl``, both at 2 threads. The ECO
 inserts a BUFx2 on ten signal nets of two to four pins, spread over the block, and a copy of
 the clock leaf driver ``clock_gate_feed_5`` for its four farthest sinks. Only the 11 new cells
@@ -73,7 +73,7 @@ and 26,112 read exactly as before. At 4 threads two runs of ``eco_route`` took 3
 and every run gave the same wiring, byte for byte. Making the 472,507 special shapes of the
 held wiring takes about 20 s of each session in Tcl, whatever the thread count.
 
-We also ran the top's clock sink stage as the flow has it, on a copy of its input, with
+The top's clock sink stage also ran as the flow has it, on a copy of its input, with
 ``eco_route`` in place of the incremental global route and the router, at 4 threads. It made
 the same ten drivers and 19 changed nets. ``eco_route`` took 464 s in two sessions (278 s and
 182 s), released ``net7737`` and ``_08678_``, held nets that shorted on M2 with two new

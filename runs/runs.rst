@@ -287,3 +287,25 @@ reach the stage that measures them.
      - 0
      - sign-off DRC clean at every level
      - frozen outlines
+   * - `eco-route-1 <eco-route-1.rst>`_
+     - ``wred_partition``, ``wred_top``
+     - ECO route of only the changed nets, on a test ECO of the routed partition (589 s against
+       3,593 s) and a replay of the top's clock sink stage (464 s against 51 minutes); no stage
+       calls it
+     -
+     -
+     -
+     -
+     - router violations 0 after release rounds
+     -
+   * - `eco-route-2 <eco-route-2.rst>`_
+     - ``wred_top``
+     - the top's shared ECO of top-route-6 (912 nets) with only its changed nets routed: 18
+       violations left after 1,161 s, a second round started over; stopped at 26 minutes,
+       not adopted
+     -
+     -
+     -
+     -
+     - 18 router violations after round 0
+     -
