@@ -28,7 +28,13 @@ DESIGN_JSON := $(DESIGN_JSON_$(LEVEL))
 
 export LEVEL REVISION
 export TOP := $(LEVEL)
+# The final revision's partition takes the flow with eco/flow.patch applied, from its sources' copy; every
+# other build takes the frozen flow.
+ifeq ($(LEVEL)$(SUFFIX),wred_partition_final)
+export FLOW_DIR := build/final_src/flow
+else
 export FLOW_DIR := flow
+endif
 export BUILD_DIR := build/$(LEVEL)$(SUFFIX)
 export BLOCK_DIR := build/wred_partition$(SUFFIX)
 export TMPDIR := /tmp
@@ -37,9 +43,9 @@ export RTL_FILES = $(shell python3 flow/scripts/design_files.py $(DESIGN_JSON))
 
 B := $(BUILD_DIR)
 STAGE := flow/scripts/stage.sh
-SETTINGS := flow/platform.tcl flow/$(LEVEL).tcl
-OPEN := $(SETTINGS) flow/scripts/open.tcl
-SDC := flow/constraints/$(LEVEL).sdc
+SETTINGS := $(FLOW_DIR)/platform.tcl $(FLOW_DIR)/$(LEVEL).tcl
+OPEN := $(SETTINGS) $(FLOW_DIR)/scripts/open.tcl
+SDC := $(FLOW_DIR)/constraints/$(LEVEL).sdc
 OPENROAD := env THREADS=$(THREADS) openroad -no_init -no_splash -threads $(THREADS) -exit
 
 # The top is built on the routed partition's views. CI synthesizes the top on views of the globally
@@ -59,71 +65,71 @@ all: gds
 
 # Synthesis takes only the file list from the design's JSON, so a change to its bench section leaves it be.
 synth: block $(SOURCES)
-	$(STAGE) $(B)/1_synth.stamp $(B)/logs/1_synth.log flow/scripts/design_files.py $(RTL_FILES) $(BLOCK_STAMP) \
-		$(SETTINGS) flow/scripts/synth.tcl flow/scripts/abc_delay.script flow/scripts/cell_report.py -- \
-		yosys -q -c flow/scripts/synth.tcl -l $(B)/logs/1_synth.yosys.log
+	$(STAGE) $(B)/1_synth.stamp $(B)/logs/1_synth.log $(FLOW_DIR)/scripts/design_files.py $(RTL_FILES) $(BLOCK_STAMP) \
+		$(SETTINGS) $(FLOW_DIR)/scripts/synth.tcl $(FLOW_DIR)/scripts/abc_delay.script $(FLOW_DIR)/scripts/cell_report.py -- \
+		yosys -q -c $(FLOW_DIR)/scripts/synth.tcl -l $(B)/logs/1_synth.yosys.log
 
 floorplan: synth
 	$(STAGE) $(B)/2_1_floorplan.stamp $(B)/logs/2_1_floorplan.log $(B)/1_synth.stamp \
-		$(OPEN) flow/scripts/$(LEVEL)/floorplan.tcl -- \
-		$(OPENROAD) flow/scripts/$(LEVEL)/floorplan.tcl
+		$(OPEN) $(FLOW_DIR)/scripts/$(LEVEL)/floorplan.tcl -- \
+		$(OPENROAD) $(FLOW_DIR)/scripts/$(LEVEL)/floorplan.tcl
 
 scan: floorplan
 	$(STAGE) $(B)/2_2_scan.stamp $(B)/logs/2_2_scan.log $(B)/2_1_floorplan.stamp \
-		$(OPEN) flow/scripts/scan_swap.tcl -- \
-		$(OPENROAD) flow/scripts/scan_swap.tcl
+		$(OPEN) $(FLOW_DIR)/scripts/scan_swap.tcl -- \
+		$(OPENROAD) $(FLOW_DIR)/scripts/scan_swap.tcl
 
 pdn: scan
 	$(STAGE) $(B)/2_3_pdn.stamp $(B)/logs/2_3_pdn.log $(B)/2_2_scan.stamp \
-		$(OPEN) flow/scripts/$(LEVEL)/pdn.tcl -- \
-		$(OPENROAD) flow/scripts/$(LEVEL)/pdn.tcl
+		$(OPEN) $(FLOW_DIR)/scripts/$(LEVEL)/pdn.tcl -- \
+		$(OPENROAD) $(FLOW_DIR)/scripts/$(LEVEL)/pdn.tcl
 
 global_place: pdn
 	$(STAGE) $(B)/3_1_global_place.stamp $(B)/logs/3_1_global_place.log $(B)/2_3_pdn.stamp \
-		$(OPEN) $(SDC) flow/scripts/global_place.tcl flow/scripts/scan_stitch.tcl -- \
-		$(OPENROAD) flow/scripts/global_place.tcl
+		$(OPEN) $(SDC) $(FLOW_DIR)/scripts/global_place.tcl $(FLOW_DIR)/scripts/scan_stitch.tcl -- \
+		$(OPENROAD) $(FLOW_DIR)/scripts/global_place.tcl
 
 place: global_place
 	$(STAGE) $(B)/3_2_place.stamp $(B)/logs/3_2_place.log $(B)/3_1_global_place.stamp \
-		$(OPEN) $(SDC) flow/scripts/place.tcl flow/scripts/cell_report.py flow/scripts/layout_image.py -- \
-		$(OPENROAD) flow/scripts/place.tcl
+		$(OPEN) $(SDC) $(FLOW_DIR)/scripts/place.tcl $(FLOW_DIR)/scripts/cell_report.py $(FLOW_DIR)/scripts/layout_image.py -- \
+		$(OPENROAD) $(FLOW_DIR)/scripts/place.tcl
 
 cts: place
 	$(STAGE) $(B)/4_cts.stamp $(B)/logs/4_cts.log $(B)/3_2_place.stamp \
-		$(OPEN) $(SDC) flow/scripts/cts.tcl flow/scripts/scan_order.tcl $(wildcard flow/scripts/$(LEVEL)/clock_tree.tcl) \
-		flow/scripts/cts_repair.tcl -- \
-		sh -c '$(OPENROAD) flow/scripts/cts.tcl && $(OPENROAD) flow/scripts/cts_repair.tcl'
+		$(OPEN) $(SDC) $(FLOW_DIR)/scripts/cts.tcl $(FLOW_DIR)/scripts/scan_order.tcl $(wildcard $(FLOW_DIR)/scripts/$(LEVEL)/clock_tree.tcl) \
+		$(FLOW_DIR)/scripts/cts_repair.tcl -- \
+		sh -c '$(OPENROAD) $(FLOW_DIR)/scripts/cts.tcl && $(OPENROAD) $(FLOW_DIR)/scripts/cts_repair.tcl'
 
 global_route: cts
 	$(STAGE) $(B)/5_1_global_route.stamp $(B)/logs/5_1_global_route.log $(B)/4_cts.stamp \
-		$(OPEN) $(SDC) flow/scripts/global_route.tcl $(wildcard flow/scripts/$(LEVEL)/global_route.tcl) -- \
-		$(OPENROAD) $(firstword $(wildcard flow/scripts/$(LEVEL)/global_route.tcl) flow/scripts/global_route.tcl)
+		$(OPEN) $(SDC) $(FLOW_DIR)/scripts/global_route.tcl $(wildcard $(FLOW_DIR)/scripts/$(LEVEL)/global_route.tcl) -- \
+		$(OPENROAD) $(firstword $(wildcard $(FLOW_DIR)/scripts/$(LEVEL)/global_route.tcl) $(FLOW_DIR)/scripts/global_route.tcl)
 
 route: global_route
 	$(STAGE) $(B)/5_2_route.stamp $(B)/logs/5_2_route.log $(B)/5_1_global_route.stamp \
-		$(OPEN) $(SDC) flow/scripts/route.tcl -- \
-		$(OPENROAD) flow/scripts/route.tcl
+		$(OPEN) $(SDC) $(FLOW_DIR)/scripts/route.tcl -- \
+		$(OPENROAD) $(FLOW_DIR)/scripts/route.tcl
 
 # The ECO extracts the routed database in a session of its own first.
-ECO_INPUTS := flow/scripts/eco.tcl flow/scripts/eco_extract.tcl flow/scripts/net_names.tcl
-ECO_RUN := sh -c '$(OPENROAD) flow/scripts/eco_extract.tcl && $(OPENROAD) flow/scripts/eco.tcl'
-ECO_EXTRACT := flow/scripts/net_names.tcl flow/scripts/wred_top/eco_extract.tcl
-CLOCK_ECO := flow/scripts/wred_top/eco_clock_balance.tcl flow/scripts/wred_top/port_reference.tcl \
-	flow/scripts/wred_top/view_hold.tcl
+ECO_INPUTS := $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/eco_extract.tcl $(FLOW_DIR)/scripts/net_names.tcl
+ECO_RUN := sh -c '$(OPENROAD) $(FLOW_DIR)/scripts/eco_extract.tcl && $(OPENROAD) $(FLOW_DIR)/scripts/eco.tcl'
+ECO_EXTRACT := $(FLOW_DIR)/scripts/net_names.tcl $(FLOW_DIR)/scripts/wred_top/eco_extract.tcl
+CLOCK_ECO := $(FLOW_DIR)/scripts/wred_top/eco_clock_balance.tcl $(FLOW_DIR)/scripts/wred_top/port_reference.tcl \
+	$(FLOW_DIR)/scripts/wred_top/view_hold.tcl
 # The clock ECO's flavour passes on a routed top database: the database, its extracted copy, the balance
 # pass's output and the mend pass's output
-clock_eco = sh -c 'ECO_INPUT=$(1) ECO_OUTPUT=$(2) $(OPENROAD) flow/scripts/wred_top/eco_extract.tcl && \
-	ECO_PASS=balance ECO_INPUT=$(2) ECO_SPEF=$(2) ECO_OUTPUT=$(3) $(OPENROAD) flow/scripts/wred_top/eco_clock_balance.tcl && \
-	ECO_PASS=mend ECO_INPUT=$(3) ECO_SPEF=$(2) ECO_OUTPUT=$(4) $(OPENROAD) flow/scripts/wred_top/eco_clock_balance.tcl'
+clock_eco = sh -c 'ECO_INPUT=$(1) ECO_OUTPUT=$(2) $(OPENROAD) $(FLOW_DIR)/scripts/wred_top/eco_extract.tcl && \
+	ECO_PASS=balance ECO_INPUT=$(2) ECO_SPEF=$(2) ECO_OUTPUT=$(3) $(OPENROAD) $(FLOW_DIR)/scripts/wred_top/eco_clock_balance.tcl && \
+	ECO_PASS=mend ECO_INPUT=$(3) ECO_SPEF=$(2) ECO_OUTPUT=$(4) $(OPENROAD) $(FLOW_DIR)/scripts/wred_top/eco_clock_balance.tcl'
 ifeq ($(LEVEL),wred_top)
 # At the top the clock ECO comes first, since it changes no wire unless a clock pin's slew calls for it,
 # and the shared ECO then buffers only what extraction still shows, with a hold margin, and reroutes the top.
 eco: eco_clock
 	$(STAGE) $(B)/6_eco.stamp $(B)/logs/6_eco.log $(B)/6_2_clock_balance.stamp \
-		$(OPEN) $(SDC) flow/scripts/eco.tcl flow/scripts/wred_top/eco.tcl flow/scripts/wred_top/port_reference.tcl \
-		flow/scripts/wred_top/view_hold.tcl $(ECO_EXTRACT) -- \
-		sh -c 'ECO_INPUT=6_2_clock_balance ECO_OUTPUT=6_0_eco_input $(OPENROAD) flow/scripts/wred_top/eco_extract.tcl && \
-			$(OPENROAD) flow/scripts/wred_top/eco.tcl'
+		$(OPEN) $(SDC) $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/wred_top/eco.tcl $(FLOW_DIR)/scripts/wred_top/port_reference.tcl \
+		$(FLOW_DIR)/scripts/wred_top/view_hold.tcl $(ECO_EXTRACT) -- \
+		sh -c 'ECO_INPUT=6_2_clock_balance ECO_OUTPUT=6_0_eco_input $(OPENROAD) $(FLOW_DIR)/scripts/wred_top/eco_extract.tcl && \
+			$(OPENROAD) $(FLOW_DIR)/scripts/wred_top/eco.tcl'
 
 # The shared ECO's reroute moves every wire, so the clock ECO's flavour passes run once more on its result,
 # and change no wire.
@@ -143,9 +149,9 @@ endif
 # same way. Each part extracts the database it starts from in a session of its own.
 eco_clock_sinks: route
 	$(STAGE) $(B)/6_1_clock_sinks.stamp $(B)/logs/6_1_clock_sinks.log $(B)/5_2_route.stamp \
-		$(OPEN) $(SDC) $(ECO_EXTRACT) flow/scripts/wred_top/eco_clock_sinks.tcl -- \
-		sh -c 'ECO_INPUT=5_2_route ECO_OUTPUT=6_1_clock_sinks_input $(OPENROAD) flow/scripts/wred_top/eco_extract.tcl && \
-			$(OPENROAD) flow/scripts/wred_top/eco_clock_sinks.tcl'
+		$(OPEN) $(SDC) $(ECO_EXTRACT) $(FLOW_DIR)/scripts/wred_top/eco_clock_sinks.tcl -- \
+		sh -c 'ECO_INPUT=5_2_route ECO_OUTPUT=6_1_clock_sinks_input $(OPENROAD) $(FLOW_DIR)/scripts/wred_top/eco_extract.tcl && \
+			$(OPENROAD) $(FLOW_DIR)/scripts/wred_top/eco_clock_sinks.tcl'
 
 ifeq ($(LEVEL)$(SUFFIX),wred_top_final)
 # The final top starts from the base top as it leaves its clock ECO, with the final partition's views: its
@@ -167,31 +173,31 @@ endif
 ifeq ($(LEVEL),wred_top)
 FINAL_AFTER := eco_trim
 FINAL_STAMP := $(B)/6_3_trim.stamp
-FINAL_SCRIPT := flow/scripts/wred_top/final.tcl
+FINAL_SCRIPT := $(FLOW_DIR)/scripts/wred_top/final.tcl
 else
 FINAL_AFTER := eco
 FINAL_STAMP := $(B)/6_eco.stamp
-FINAL_SCRIPT := flow/scripts/final.tcl
+FINAL_SCRIPT := $(FLOW_DIR)/scripts/final.tcl
 endif
 
 # Final views, then timing in each mode, one session a mode
 final: $(FINAL_AFTER)
 	$(STAGE) $(B)/7_final.stamp $(B)/logs/7_final.log $(FINAL_STAMP) \
-		$(OPEN) $(SDC) flow/scripts/final.tcl $(filter-out flow/scripts/final.tcl,$(FINAL_SCRIPT)) flow/scripts/timing.tcl \
-		flow/scripts/cell_report.py -- \
-		sh -c '$(OPENROAD) $(FINAL_SCRIPT) && MODE=func $(OPENROAD) flow/scripts/timing.tcl && \
-			MODE=shift $(OPENROAD) flow/scripts/timing.tcl'
+		$(OPEN) $(SDC) $(FLOW_DIR)/scripts/final.tcl $(filter-out $(FLOW_DIR)/scripts/final.tcl,$(FINAL_SCRIPT)) $(FLOW_DIR)/scripts/timing.tcl \
+		$(FLOW_DIR)/scripts/cell_report.py -- \
+		sh -c '$(OPENROAD) $(FINAL_SCRIPT) && MODE=func $(OPENROAD) $(FLOW_DIR)/scripts/timing.tcl && \
+			MODE=shift $(OPENROAD) $(FLOW_DIR)/scripts/timing.tcl'
 
 gds: final $(if $(BLOCK_STAMP),block_gds)
 	$(STAGE) $(B)/7_gds.stamp $(B)/logs/7_gds.log $(B)/7_final.stamp $(BLOCK_GDS_STAMP) $(SETTINGS) \
-		flow/scripts/gds.tcl flow/scripts/stream.py flow/scripts/layout_picture.py -- \
-		tclsh flow/scripts/gds.tcl
+		$(FLOW_DIR)/scripts/gds.tcl $(FLOW_DIR)/scripts/stream.py $(FLOW_DIR)/scripts/layout_picture.py -- \
+		tclsh $(FLOW_DIR)/scripts/gds.tcl
 
 # Partition views for the top
 abstract: final
 	$(STAGE) $(B)/8_abstract.stamp $(B)/logs/8_abstract.log $(B)/7_final.stamp \
-		$(OPEN) $(SDC) flow/scripts/abstract.sh flow/scripts/abstract.tcl -- \
-		env THREADS=$(THREADS) flow/scripts/abstract.sh
+		$(OPEN) $(SDC) $(FLOW_DIR)/scripts/abstract.sh $(FLOW_DIR)/scripts/abstract.tcl -- \
+		env THREADS=$(THREADS) $(FLOW_DIR)/scripts/abstract.sh
 
 block:
 ifeq ($(LEVEL),wred_top)
@@ -205,8 +211,8 @@ final_sources:
 
 placed_views: global_place
 	$(STAGE) $(B)/3_3_placed_views.stamp $(B)/logs/3_3_placed_views.log $(B)/3_1_global_place.stamp \
-		$(OPEN) $(SDC) flow/scripts/placed_views.sh flow/scripts/placed_views.tcl -- \
-		env THREADS=$(THREADS) flow/scripts/placed_views.sh
+		$(OPEN) $(SDC) $(FLOW_DIR)/scripts/placed_views.sh $(FLOW_DIR)/scripts/placed_views.tcl -- \
+		env THREADS=$(THREADS) $(FLOW_DIR)/scripts/placed_views.sh
 
 block_gds:
 	$(MAKE) gds LEVEL=wred_partition REVISION=$(REVISION)

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Sources of the final revision: a copy of the frozen RTL, model and bench with every patch in eco/ applied.
+# Sources of the final revision: a copy of the frozen RTL, model, bench and flow with every patch in eco/ applied.
 # Usage: final_sources.sh [OUT]   (default build/final_src)
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -14,7 +14,7 @@ out=${1:-build/final_src}
 [ -n "$out" ] && [ "$out" != "." ] && [ "$out" != "/" ] || { echo "final_sources: bad folder '$out'" >&2; exit 1; }
 rm -rf "$out"
 mkdir -p "$out" || fail "cannot make $out"
-cp -r rtl model tb designs design.json "$out/" || fail "copy into $out failed"
+cp -r rtl model tb designs design.json flow "$out/" || fail "copy into $out failed"
 
 mapfile -t patches < <(LC_ALL=C ls eco/*.patch 2>/dev/null)
 [ ${#patches[@]} -gt 0 ] || fail "no patch in eco/"
