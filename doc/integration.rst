@@ -101,8 +101,8 @@ The final revision adds idle decay (Campbell-WRED interface, Final revision: idl
 the same outlines, with the same pins and the same top cells in the same places. Two
 partition registers are new: 0x05 sets the decay interval (reset value 0, 256-slot
 intervals) and 0x06 reads the interval number. For the chip, one rule is new: the queue
-manager must leave each pipe at least 1,024 idle slots in every 1,000 consecutive decay
-intervals, not counting the slots that configuration takes, so that the scrub renews every
+manager must leave each pipe at least 1,024 idle slots (2,048 in a configuration of more than
+1,024 subscribers) in every 1,000 consecutive decay intervals, not counting the slots that configuration takes, so that the scrub renews every
 entry's stamp before it can alias. A pipe at its line rate always does. Software that needs
 the phase of the intervals reads register 0x06.
 

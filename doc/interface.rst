@@ -765,7 +765,9 @@ low. Rejected events and operations with an error take their slots, which are no
 In every idle slot the partition issues a scrub with index ``j``, which covers subscriber
 ``j`` mod ``SUBSCRIBERS``, VLAN group ``j`` mod 128 and port ``j`` mod 16. ``j`` is 0 in
 the first slot after the reset sweep, which is idle, and goes up by one in every idle
-slot, wrapping from 1,023 to 0.
+slot. It wraps to 0 at the end of a round: after 1,023, or, where ``SUBSCRIBERS`` is above
+1,024, after the power of two at or above ``SUBSCRIBERS`` less one (2,047 for 1,025 to 2,048
+subscribers), so that every round reaches every subscriber.
 
 A scrub takes each of its three entries in the state left by every earlier slot. When the
 occupancy is zero and ``elapsed`` is 15 or more, it sets the stamp to
@@ -791,9 +793,9 @@ one an operation sees.
 Integration rule
 ~~~~~~~~~~~~~~~~
 
-A round of scrubs takes 1,024 idle slots. The queue manager must leave at least 1,024 idle
-slots in every 1,000 consecutive intervals on each pipe, not counting the slots that
-configuration takes. A pipe at its line rate always does. An enqueue and a dequeue for
+A round of scrubs takes 1,024 idle slots (2,048 where ``SUBSCRIBERS`` is above 1,024). The
+queue manager must leave at least a round of idle slots in every 1,000 consecutive intervals
+on each pipe, not counting the slots that configuration takes. A pipe at its line rate always does. An enqueue and a dequeue for
 every minimum frame of 84 bytes on the wire at 200 Gb/s is 0.595 events per slot, so more
 than 40% of the slots are idle, and 1,000 intervals are at least 256,000 slots.
 

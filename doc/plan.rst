@@ -570,9 +570,12 @@ Scrub
 
 A slot in which the intake is open and which carries neither an event nor a configuration
 operation becomes a scrub. It names subscriber ``j`` mod ``SUBSCRIBERS``, VLAN group ``j`` mod
-128 and port ``j`` mod 16, where ``j`` is a 10-bit counter of the partition's scrubs. Since
-``SUBSCRIBERS`` is at least 512, the subscriber is ``j`` less ``SUBSCRIBERS`` or ``j`` itself,
-which is one subtraction. A scrub reads all three levels and commits at all three, so its word
+128 and port ``j`` mod 16, where ``j`` is a counter of the partition's scrubs, of 10 bits, or of
+``SUBSCRIBER_BITS`` where that is more, so that a round reaches every subscriber. Since ``j`` is
+below twice ``SUBSCRIBERS`` (at least 512), the subscriber is ``j`` less ``SUBSCRIBERS`` or ``j``
+itself, which is one subtraction. ``scripts/scrub_round.sh`` (in ``make ci``) runs the intake
+alone at 512, 1,024, 1,536 and 2,048 subscribers and checks every scrub's three keys over two
+rounds and that the first round reaches every subscriber. A scrub reads all three levels and commits at all three, so its word
 goes through the forwarding like an event's. Its own flags stand beside the write flags in the
 slot window, one per level, and drive the write enables at P8 but never the match, so younger
 slots never forward from a scrub. The read path flags a read word that is empty with a stamp

@@ -267,7 +267,7 @@
      // Decode
      logic [1:0]  kind;
      logic [10:0] subscriber;
-@@ -81,11 +124,45 @@
+@@ -81,11 +124,49 @@
      assign dequeue = event_good & ~kind[0];
      assign units = {1'b0, length[13:6]} + {8'd0, |length[5:0]};
  
@@ -276,23 +276,27 @@
 -    assign port_key = config_slot ? config_entry[3:0] : event_word[33:30];
 +    // Scrub
 +    // A slot without an event or an operation refreshes subscriber j, VLAN group j mod 128 and
-+    // port j mod 16. The subscriber is j mod SUBSCRIBERS, which is one subtraction since
-+    // SUBSCRIBERS is at least 512.
++    // port j mod 16. j counts through a round of 2**SCRUB_BITS slots: 1,024, or the power of two
++    // at or above SUBSCRIBERS where that is more, so that every round reaches every subscriber.
++    // The subscriber is j mod SUBSCRIBERS, which is one subtraction since j is below twice
++    // SUBSCRIBERS (512 at least).
++    localparam int SCRUB_BITS = (SUBSCRIBER_BITS > 10) ? SUBSCRIBER_BITS : 10;
++
 +    logic                       scrub;
-+    logic [9:0]                 scrub_index;
++    logic [SCRUB_BITS-1:0]      scrub_index;
 +    logic [SUBSCRIBER_BITS-1:0] scrub_subscriber;
 +
 +    assign scrub = intake_open & ~event_present & ~config_slot;
-+    assign scrub_subscriber = SUBSCRIBER_BITS'(({2'b00, scrub_index} >= 12'(SUBSCRIBERS))
-+                                               ? {2'b00, scrub_index} - 12'(SUBSCRIBERS)
-+                                               : {2'b00, scrub_index});
++    assign scrub_subscriber = SUBSCRIBER_BITS'((12'(scrub_index) >= 12'(SUBSCRIBERS))
++                                               ? 12'(scrub_index) - 12'(SUBSCRIBERS)
++                                               : 12'(scrub_index));
  
 -    assign bank_read = {2{event_good}} | config_access;
 +    always_ff @(posedge clk) begin
 +        if (reset) begin
-+            scrub_index <= 10'd0;
++            scrub_index <= '0;
 +        end else if (scrub) begin
-+            scrub_index <= scrub_index + 10'd1;
++            scrub_index <= scrub_index + SCRUB_BITS'(1);
 +        end
 +    end
 +
@@ -317,7 +321,7 @@
      assign level_write = {3{event_good}} | config_write;
  
      // Slot window
-@@ -93,6 +170,24 @@
+@@ -93,6 +174,24 @@
      logic [6:0]                 window_vlan [1:9];
      logic [3:0]                 window_port [1:9];
      logic [3:1]                 window_write [1:9];
@@ -342,7 +346,7 @@
  
      always_ff @(posedge clk) begin
          window_subscriber[1] <= subscriber_key;
-@@ -110,16 +205,31 @@
+@@ -110,16 +209,31 @@
              for (int distance = 1; distance <= 9; distance++) begin
                  window_write[distance] <= 3'b000;
              end
@@ -375,7 +379,7 @@
      assign p8_subscriber_key = window_subscriber[8];
      assign p8_vlan_key = window_vlan[8];
      assign p8_port_key = window_port[8];
-@@ -170,4 +280,9 @@
+@@ -170,4 +284,9 @@
          p1_port_distance <= youngest(port_match);
      end
  

@@ -309,3 +309,22 @@ reach the stage that measures them.
      -
      - 18 router violations after round 0
      -
+   * - `final-3 <final-3.rst>`_
+     - ``wred_partition`` final revision
+     - GDS and views with a lighter clock tree (flow's figures; sign-off in make-signoff-3)
+     - +16.1 (flow's extraction)
+     - 0
+     - +3.4 (flow's extraction)
+     - 0
+     - 0 router violations
+     - 95.04 x 168.48 um, 49.3% utilization (flow's design area)
+   * - `scrub-round-1 <scrub-round-1.rst>`_
+     - final revision's intake
+     - scrub round at 512 to 2,048 subscribers: fails before the fix at 1,536 and 2,048, passes
+       after it; synthesized final partition unchanged
+     -
+     -
+     -
+     -
+     -
+     -

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Landing checks: the sources through signoff, the partition through global placement,
-# early constraint checks on both levels, and the floorplan and scan targets.
+# early constraint checks on both levels, the floorplan and scan targets, and the final
+# revision's scrub round.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
@@ -46,6 +47,12 @@ record synth_wred_top $?
 signoff run signoff/wred_top.toml --early build/wred_top/1_synth.v \
     --out "$out/early_wred_top" > "$out/early_wred_top.log" 2>&1
 record early_wred_top $?
+
+# The final revision's scrub round at every accepted subscriber count, on its own copy of the final sources
+{ scripts/final_sources.sh "$out/final_src" && scripts/scrub_round.sh "$out/final_src" "$out/scrub_round"; } \
+    > "$out/scrub_round.log" 2>&1
+record scrub_round $?
+grep -E "^SUBSCRIBERS" "$out/scrub_round.log"
 
 wait $partition_sources
 record sources_wred_partition $?

@@ -93,8 +93,10 @@ The test command, which CI runs on every landing:
 It runs `signoff` on the sources of both levels (lock, design, bench, mutants, coverage),
 takes the partition through global placement (failing on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply), runs
-`signoff --early` on the placed partition and on the top's netlist, and holds the placed
-partition to the floorplan and scan targets.
+`signoff --early` on the placed partition and on the top's netlist, holds the placed
+partition to the floorplan and scan targets, and runs the final revision's intake alone at
+512, 1,024, 1,536 and 2,048 subscribers to check that each round of scrubs reaches every
+subscriber (`scripts/scrub_round.sh`, run scrub-round-1).
 
 `make place LEVEL=wred_top` builds the partition, its views and the placed top, and `make
 gds abstract` the routed partition and its views. Each level runs at its own thread count
@@ -165,8 +167,9 @@ and make-signoff-2 took 69 and 66 minutes with `SIGNOFF_JOBS=7` and every build 
   revision's budget needed.
 - The final bench's runs take 79 s in all under sign-off, against the 40 s that keeps gate
   simulation and mutants quick; `decay_idle` and `decay_wrap` simulate more than 260,000
-  cycles each, which the idle times of the specification need. With `SUBSCRIBERS` at 2,048
-  the scrub reaches only subscribers 0 to 1,023, which the specification does not yet say.
+  cycles each, which the idle times of the specification need. The bench and its model have
+  1,024 subscribers; the scrub's round at other settings is checked on the intake alone (run
+  scrub-round-1), not through the bench.
 - Surviving mutants that the pins cannot show, from the partition's draw (signoff-3, and the
   same kinds in the final partition, runs final-2 and make-signoff-2) and the top's draw
   (top-signoff-3, and the same three in top-signoff-4, top-signoff-6 and make-signoff-2,
@@ -189,10 +192,6 @@ and make-signoff-2 took 69 and 66 minutes with `SIGNOFF_JOBS=7` and every build 
     when a profile write to partition 0 is followed within nine slots by another operation on
     that partition, which cannot happen because pipe 0 carries both and stays not ready until
     the write's response is queued, 13 slots after the write at the earliest.
-- The top's constraints say that the case analysis covers the flat layout's scan input
-  checks, which it does not. Flat timing now drops the SI checks in func mode, as the views
-  do; the comment is corrected at the top's next rebuild, since the constraints are an input
-  of every top stage.
 - Small repeats: the clock ECO's routing step repeats the shared ECO's, and its procedures
   that walk a clock net repeat the tree stage's. They were left, because merging them changes
   shared stage scripts, which would send the signed-off partition back through its flow. For
