@@ -126,5 +126,37 @@ The lighter tree takes the final partition from 50.2% to 49.3%, and it still mis
 goal by 1.3 points (about 200 um2 of cells). The four attempts (final-1, final-2, route-4 and
 this one) leave the cause where final-2 found it: the decay's RTL costs 530 um2 of cells
 against the 270 um2 of the plan's budget (the stamp carried past the third pipeline stage,
-about 270 flops; 160 port stamp flops; the decay shifters). The figure above is the flow's;
-the sign-off figure comes from the next ``make signoff`` (run make-signoff-3).
+about 270 flops; 160 port stamp flops; the decay shifters).
+
+Sign-off of the rebuilt partition
+---------------------------------
+
+The partition was built again on a new machine by run make-signoff-3 (commit 3417155), with
+the same figures as above (setup +16.1 ps, hold +3.4 ps, 7,622 um2 in the flow's reports). Before
+that run's own sign-off of the final partition, which waits for the final top,
+``signoff run signoff/wred_partition_final.toml --only
+size,frozen,placement,macros,grid,routing,power,ir,drc,corners,parasitics,slack,clocks,electrical,goals
+-j 3``, into a folder of its own, judged the database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - goals
+     - OPEN: utilization 49.34% against at most 48% (the pending goal)
+   * - slack, corners, electrical, parasitics
+     - pass: setup +16.1 ps at SS, hold +4.0 ps at FF (func and shift)
+   * - clocks
+     - pass: latency 226 ps at SS, skew 29.7 ps, port registers within 9.1 ps of the mean,
+       clock-pin slew 30.8 ps
+   * - frozen, placement, macros, grid, size
+     - pass: same outline, pins and pin order as the base partition
+   * - routing, drc
+     - pass: 0 router violations, no DRC violation
+   * - power, ir
+     - pass: 110.3 mW (112.9 mW in final-2; the clock's share 3.4 mW against 5.2 mW in the base
+       partition), static drop 1.21%
+
+The lighter tree met every clock check of the base tree, with about a third less clock power.
+The full sign-off run of the final partition is part of run make-signoff-3.
