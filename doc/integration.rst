@@ -102,14 +102,16 @@ the same outlines, with the same pins and the same top cells in the same places.
 partition registers are new: 0x05 sets the decay interval (reset value 0, 256-slot
 intervals) and 0x06 reads the interval number. For the chip, one rule is new: the queue
 manager must leave each pipe at least 1,024 idle slots (2,048 in a configuration of more than
-1,024 subscribers) in every 1,000 consecutive decay intervals, not counting the slots that configuration takes, so that the scrub renews every
-entry's stamp before it can alias. A pipe at its line rate always does. Software that needs
-the phase of the intervals reads register 0x06.
+1,024 subscribers) in every 1,000 consecutive decay intervals, not counting the slots that
+configuration takes, so that the scrub renews every entry's stamp before it can alias. A pipe
+at its line rate always does. Software that needs the phase of the intervals reads register
+0x06.
 
-The final partition is larger (25,709 synthesized cells against 22,020) and stands at 50%
-utilization in the frozen outline (run final-2), against the 48% that its budget allows.
-Its own run gives it 112.9 mW, against 111.0 mW for the base partition, and the final top
-912.2 mW, with a static drop of 0.64% of VDD and 0.61% of VSS (run make-signoff-2).
+The final partition is larger (25,709 synthesized cells against 22,020) and stands at 49.3%
+utilization in the frozen outline (run final-3), against the 48% that its budget allows. It
+has a lighter clock tree than the base partition, whose clock arrives about 17 ps later at
+SS (226 ps against 209 ps); its timing views carry that. Its own run gives it 110.3 mW,
+against 111.0 mW for the base partition (run final-3).
 
 Open
 ----
@@ -118,6 +120,6 @@ The base revision signs off at both levels (run make-signoff-2): setup +5.7 ps a
 hold +0.7 ps at FF at the top, port registers within 44.0 ps of the mean clock arrival, and
 flat timing across the hierarchy passes with +1.9 ps of hold. Its views are those of a
 signed-off block. The final revision passes every check but one: its partition misses its
-utilization budget (50.2% against 48%) after three attempts, and its top's sign-off is open
+utilization budget (49.3% against 48%) after four attempts, and its top's sign-off is open
 only because it follows that partition. Its flat timing passes (+3.6 ps of hold). Its views
 are complete and timed, but not signed off.

@@ -648,8 +648,13 @@ read word's stamp at P7 in each engine, and six flops.
 The floorplan allows for 8%. The base revision routed at 46.0% of the frozen outline (run
 route-4), and each 100 um2 of synthesized area costs about 0.75 points when routed, so the
 final revision needs about 3,550 um2 or less at scan size to stay at or below 48%. At that
-rate the 3,851 um2 above land near 50.0%, so the final revision still misses its limit. This
-is an estimate from synthesis, and the routed figure is still to be measured.
+rate the 3,851 um2 above land near 50.0%, so the final revision still misses its limit. Routed,
+it stood at 50.2% (run final-2). The final revision's flow then gave the partition a lighter
+clock tree (``eco/flow.patch``: no dummy loads at the leaves, leaves of up to 20 sinks within
+60 um, BUFx12 only at the root), 225 um2 of clock buffers before, which took it to 49.3%
+routed with every clock check of the base tree met (run final-3). The base revision keeps its
+own tree, since a change to its flow rebuilds both signed-off levels; on the base partition's
+checkpoint the same tree gave 45.3% at global route against 46.0%.
 
 Final revision verification
 ---------------------------
