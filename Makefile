@@ -154,14 +154,15 @@ eco_clock_sinks: route
 			$(OPENROAD) $(FLOW_DIR)/scripts/wred_top/eco_clock_sinks.tcl'
 
 ifeq ($(LEVEL)$(SUFFIX),wred_top_final)
-# The final top starts from the base top as it leaves its clock ECO, with the final partition's views: its
-# own logic does not change, and only the shared ECO's hold buffers and the flavour passes follow, so that
-# no cell of the base top moves.
+# The final top starts from the base top as it leaves its clock ECO, with the final partition's views (its LEF
+# through flow/scripts/wred_top/final_views.tcl): its own logic does not change, and only the shared ECO's
+# hold buffers and the flavour passes follow, so that no cell of the base top moves.
 eco_clock: block
 	$(MAKE) eco_trim LEVEL=wred_top REVISION=base
 	$(STAGE) $(B)/6_2_clock_balance.stamp $(B)/logs/6_2_clock_balance.log build/wred_top/6_3_trim.stamp \
-		$(BLOCK_STAMP) -- \
-		cp build/wred_top/6_3_trim.odb $(B)/6_2_clock_balance.odb
+		$(BLOCK_STAMP) $(SETTINGS) $(FLOW_DIR)/scripts/wred_top/final_views.tcl -- \
+		sh -c 'FINAL_VIEWS_PART=write $(OPENROAD) $(FLOW_DIR)/scripts/wred_top/final_views.tcl && \
+			FINAL_VIEWS_PART=read $(OPENROAD) $(FLOW_DIR)/scripts/wred_top/final_views.tcl'
 else
 eco_clock: eco_clock_sinks
 	$(STAGE) $(B)/6_2_clock_balance.stamp $(B)/logs/6_2_clock_balance.log $(B)/6_1_clock_sinks.stamp \
@@ -220,17 +221,21 @@ block_gds:
 # Both levels of both revisions to GDS, then the sign-off runs and the project's own checks. Each sign-off run
 # starts as soon as its configuration and its partition's run are done, beside the builds and runs that
 # follow; the final revision's runs wait for the final top, whose build writes the final sources afresh.
-# With -k, a run that fails stops none of the others that don't need it, and the target fails at the end if
-# any did. Each build runs one stage at a time (-j1), since two stages of one level side by side would share
-# its files.
+# A run whose verdict is not SIGNOFF PASS is listed in build/signoff/not_passed and stops no other run, since a
+# top's run needs its partition's run to have been made, not to have passed (its levels check then says so);
+# the target fails at the end if any run or check did. Each build runs one stage at a time (-j1), since two
+# stages of one level side by side would share its files.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_CONFIGS := wred_partition wred_top wred_partition_final wred_top_final
 .PHONY: built-partition built-top built-partition-final built-top-final own-checks-base own-checks-final \
 	$(addprefix signoff-,$(SIGNOFF_CONFIGS))
 signoff:
+	mkdir -p build/signoff && rm -f build/signoff/not_passed; \
 	failed=0; \
 	$(MAKE) -k -j 4 $(addprefix signoff-,$(SIGNOFF_CONFIGS)) || failed=1; \
 	$(MAKE) -k -j 2 own-checks-base own-checks-final || failed=1; \
+	if [ -s build/signoff/not_passed ]; then echo "sign-off runs without SIGNOFF PASS:" $$(cat build/signoff/not_passed); \
+		failed=1; fi; \
 	exit $$failed
 
 built-partition:
@@ -249,7 +254,8 @@ signoff-wred_top: built-top signoff-wred_partition
 signoff-wred_partition_final: built-top-final
 signoff-wred_top_final: built-top-final signoff-wred_partition_final
 $(addprefix signoff-,$(SIGNOFF_CONFIGS)):
-	signoff run signoff/$(@:signoff-%=%).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(@:signoff-%=%)
+	signoff run signoff/$(@:signoff-%=%).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(@:signoff-%=%) \
+		|| echo $(@:signoff-%=%) >> build/signoff/not_passed
 
 own-checks-base:
 	$(MAKE) own-checks
