@@ -160,7 +160,8 @@ ifeq ($(LEVEL)$(SUFFIX),wred_top_final)
 eco_clock: block
 	$(MAKE) eco_trim LEVEL=wred_top REVISION=base
 	$(STAGE) $(B)/6_2_clock_balance.stamp $(B)/logs/6_2_clock_balance.log build/wred_top/6_3_trim.stamp \
-		$(BLOCK_STAMP) $(SETTINGS) $(FLOW_DIR)/scripts/wred_top/final_views.tcl -- \
+		$(BLOCK_STAMP) $(SETTINGS) $(FLOW_DIR)/scripts/wred_top/final_views.tcl $(FLOW_DIR)/scripts/eco_route.tcl \
+		$(FLOW_DIR)/scripts/eco_route_scratch.tcl -- \
 		sh -c 'FINAL_VIEWS_PART=write $(OPENROAD) $(FLOW_DIR)/scripts/wred_top/final_views.tcl && \
 			FINAL_VIEWS_PART=read $(OPENROAD) $(FLOW_DIR)/scripts/wred_top/final_views.tcl'
 else
