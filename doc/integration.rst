@@ -116,10 +116,14 @@ against 111.0 mW for the base partition (run final-3).
 Open
 ----
 
-The base revision signs off at both levels (run make-signoff-2): setup +5.7 ps at SS and
+The base revision signs off at both levels (runs make-signoff-2 and make-signoff-3, the
+second rebuilt from an empty build folder with the same figures): setup +5.7 ps at SS and
 hold +0.7 ps at FF at the top, port registers within 44.0 ps of the mean clock arrival, and
 flat timing across the hierarchy passes with +1.9 ps of hold. Its views are those of a
-signed-off block. The final revision passes every check but one: its partition misses its
-utilization budget (49.3% against 48%) after four attempts, and its top's sign-off is open
-only because it follows that partition. Its flat timing passes (+3.6 ps of hold). Its views
-are complete and timed, but not signed off.
+signed-off block. The final partition passes every check but one: it misses its utilization
+budget (49.3% against 48%) after four attempts. The final top on that partition is not yet
+judged: its first runs failed on the partition's view and then on 59 routing violations
+where the final partition's obstructions grew under the top's wires, and the fix that routes
+those nets again awaits its run (run make-signoff-3). With final-2's partition the final top
+was open only on its levels check, and its flat timing passed (+3.6 ps of hold, run
+make-signoff-2). The final revision's views are complete and timed, but not signed off.

@@ -328,3 +328,15 @@ reach the stage that measures them.
      -
      -
      -
+   * - `make-signoff-3 <make-signoff-3.rst>`_
+     - all four configurations
+     - ``make signoff`` on commit 3417155 from an empty build folder: SIGNOFF PASS for both
+       base levels; the final partition OPEN on utilization after its record was renewed; the
+       final top FAIL (macros, then routing against the final partition's grown obstructions)
+       and rebuilt on fixes
+     - +23.3, +5.7 (sign-off, base)
+     - 0
+     - +1.8, +1.9 (sign-off, base)
+     - 0
+     - base: 0 router violations, DRC and LVS pass
+     - 46.02% partition, 49.34% final partition

@@ -23,18 +23,18 @@ wred_partition_final,bench_events_per_kcycle,1000
 wred_partition_final,bench_max_latency_cycles,13
 wred_partition_final,bench_window_end_ns,4650
 wred_partition_final,bench_window_start_ns,2650
-wred_partition_final,cell_area_um2,4366.71
+wred_partition_final,cell_area_um2,4233.32
 wred_partition_final,core_area_um2,15447.8
 wred_partition_final,die_area_um2,16012.3
 wred_partition_final,excepted_endpoints,0
 wred_partition_final,exceptions,2
-wred_partition_final,hold_slack_ns,0.005682
+wred_partition_final,hold_slack_ns,0.004014
 wred_partition_final,period_ns,1
-wred_partition_final,power_mw,112.901
-wred_partition_final,setup_slack_ns,0.023261
+wred_partition_final,power_mw,110.288
+wred_partition_final,setup_slack_ns,0.016054
 wred_partition_final,synth_cells,25709
 wred_partition_final,timed_endpoints,24670
-wred_partition_final,wire_length_um,213042
+wred_partition_final,wire_length_um,213460
 wred_top,bench_config_response_cycles,15
 wred_top,bench_cycles,4134
 wred_top,bench_events_per_kcycle,1000
@@ -59,15 +59,15 @@ wred_top_final,bench_events_per_kcycle,1000
 wred_top_final,bench_max_latency_cycles,13
 wred_top_final,bench_window_end_ns,4650
 wred_top_final,bench_window_start_ns,2650
-wred_top_final,cell_area_um2,3177.13
+wred_top_final,cell_area_um2,3185.07
 wred_top_final,core_area_um2,157773
 wred_top_final,die_area_um2,158636
 wred_top_final,excepted_endpoints,0
 wred_top_final,exceptions,5
-wred_top_final,hold_slack_ns,0.001271
+wred_top_final,hold_slack_ns,0.002407
 wred_top_final,period_ns,1
-wred_top_final,power_mw,912.224
-wred_top_final,setup_slack_ns,0.00446
+wred_top_final,power_mw,891.323
+wred_top_final,setup_slack_ns,0.004306
 wred_top_final,synth_cells,10724
 wred_top_final,timed_endpoints,21626
-wred_top_final,wire_length_um,279425
+wred_top_final,wire_length_um,279508
