@@ -123,7 +123,7 @@ flat timing across the hierarchy passes with +1.9 ps of hold. Its views are thos
 signed-off block. The final partition passes every check but one: it misses its utilization
 budget (49.3% against 48%) after four attempts. The final top on that partition is not yet
 judged: its first runs failed on the partition's view and then on 59 routing violations
-where the final partition's obstructions grew under the top's wires, and the fix that routes
-those nets again awaits its run (run make-signoff-3). With final-2's partition the final top
+where the final partition's obstructions grew under the top's wires, and its rebuild with the
+nets there routed again stopped in the shared ECO's router (run make-signoff-3). With final-2's partition the final top
 was open only on its levels check, and its flat timing passed (+3.6 ps of hold, run
 make-signoff-2). The final revision's views are complete and timed, but not signed off.

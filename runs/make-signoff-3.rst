@@ -93,12 +93,16 @@ Sign-off
        between top wires and the final partition's obstructions, at the right and top edges
        of the partitions; macros, frozen, DRC (on the deck's draw of windows) and LVS pass;
        port registers within 43.9 ps, 891.3 mW, mutants 30 of 30 (control 18 of 20)
-   * - ``wred_top_final`` rebuilt from its first stage on commit 95be3be
-     - not judged yet: the rebuild (run top-final-route-4) was still running when this record
-       was committed
+   * - ``wred_top_final`` rebuilt from its first stage on commit 95be3be (run
+       top-final-route-4, stopped in the shared ECO after 2,521 s)
+     - not judged: no final top was built
      -
      -
-     - 
+     - first stage 967 s (90 nets routed again, 0 router violations, 943 s of it the scratch
+       session at 10 threads); then the shared ECO read one hold endpoint at -0.1 ps, added 70
+       hold buffers for 71 endpoints under its 5.27 ps margin, and its router over the whole
+       top stopped with DRT-1231 (no access point on the SE pin of
+       ``u_edge_0.u_decision_fifo.gen_entry[13].word[13]``) at 465 violations
 
 The verdicts::
 
@@ -145,6 +149,14 @@ Causes and fixes
   again with ``flow/scripts/eco_route.tcl``, every other net held. On a scratch copy at 6
   threads that found 90 nets, among them every net that the check named, and routed them
   with 0 router violations in 1,388 s, every other net's wiring unchanged.
+- Still open: the shared ECO's handling of DRT-1231 (``flow/scripts/eco.tcl``) looks the
+  stopped instance up with the escapes of its name stripped, while the database keeps them
+  (``gen_entry\[13\]``, in the base top as in the final one), so it found no instance and
+  stopped with a Tcl error (invalid command name "NULL") instead of destroying that
+  instance's nets' wires and routing again. The fix is to look the name up as the router
+  prints it; the script is shared by every level's ECO stage, so the fix rebuilds both
+  signed-off base levels, which did not fit in this session. Why the router found no access
+  point on that pin after the rerouted nets and the new hold buffers was not found.
 
 Own checks
 ----------
@@ -172,6 +184,6 @@ Own checks
      - fail: partition utilization 49.3% against 48%; the rest pass
 
 The base revision's own checks ran in the make run. The final revision's ran in it too, and
-failed on flat timing and targets for want of the final top's run; they are to run again
-after the final top's run on commit 95be3be. The targets row above is from the make run, where
+failed on flat timing and targets for want of the final top's run, and were not run again,
+since no final top was built on commit 95be3be. The targets row above is from the make run, where
 the utilization row reads the final partition's database and needs no sign-off run.

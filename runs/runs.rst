@@ -340,3 +340,13 @@ reach the stage that measures them.
      - 0
      - base: 0 router violations, DRC and LVS pass
      - 46.02% partition, 49.34% final partition
+   * - `make-signoff-3 <make-signoff-3.rst>`_ (top-final-route-4)
+     - ``wred_top`` final revision
+     - first stage with the final partition's LEF and 90 nets routed again, then the shared
+       ECO stopped by the router (DRT-1231) and a Tcl error in its recovery
+     - +10.2 (flow's extraction, before the ECO)
+     -
+     - -0.1 (flow's extraction, before the ECO)
+     - 0
+     - 465 router violations when stopped
+     - 439.78 x 360.72 um

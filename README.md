@@ -24,8 +24,9 @@ and the project's own checks pass on it. The final partition, now with a lighter
 recorded) once its record was renewed. The final top failed in that run, first on its
 partition's view (the database kept the base partition's LEF) and then, with the view
 corrected, on 59 routing violations where the final partition's obstructions grew under the
-top's wires; commits 9880d6e and 95be3be fix both, and the final top's rebuild and sign-off
-on them are not recorded yet (runs/make-signoff-3.rst). The last complete judgement of the
+top's wires. Commits 9880d6e and 95be3be fix both, but the final top's rebuild on them stopped
+in its shared ECO (the router's DRT-1231 and a fault in the script's handling of it), so no
+final top stands on final-3's partition (runs/make-signoff-3.rst). The last complete judgement of the
 final top is run make-signoff-2 (commit ae691f2, with the final partition of final-2):
 `SIGNOFF OPEN`, open only on its levels check, which follows the final partition. The top's ECO keeps extra hold margin where the partitions' timing
 views read more hold than flat timing (doc/plan.rst, Clocks and modes), and the final top is
@@ -64,7 +65,7 @@ final partition of final-2), unless another run is named.
 | partition outline | up to 2:1, 44% start | 95.04 x 168.48 um (1.77:1), frozen; 43.0% at the floorplan, 46.02% routed | [route-4](runs/route-4.rst) |
 | top outline | 1:1 to 1.3:1, channels at most 12 um | 439.78 x 360.72 um (1.22:1), 11.8 um channels | [top-route-2](runs/top-route-2.rst) |
 | final revision, partition | at most 48% in the same outline | 49.3% routed (25,709 synthesized cells), after four attempts; setup +16.1 ps, hold +4.0 ps at sign-off | [final-3](runs/final-3.rst), [make-signoff-3](runs/make-signoff-3.rst) |
-| final revision, top | same pins, outline and placement as the base top | with final-2's partition: frozen check passes (pins, pin order, outline, placement); setup +4.3 ps, hold +2.4 ps at sign-off; flat hold +3.6 ps at FF (own check). With final-3's partition: frozen passes, setup +4.3 ps, hold +2.4 ps, but routing fails (59 violations against the partition's grown obstructions), fix not yet judged | [top-final-route-1](runs/top-final-route-1.rst), [make-signoff-2](runs/make-signoff-2.rst), [make-signoff-3](runs/make-signoff-3.rst) |
+| final revision, top | same pins, outline and placement as the base top | with final-2's partition: frozen check passes (pins, pin order, outline, placement); setup +4.3 ps, hold +2.4 ps at sign-off; flat hold +3.6 ps at FF (own check). With final-3's partition: frozen passes, setup +4.3 ps, hold +2.4 ps, but routing fails (59 violations against the partition's grown obstructions); the rebuild with the fix stopped in its shared ECO | [top-final-route-1](runs/top-final-route-1.rst), [make-signoff-2](runs/make-signoff-2.rst), [make-signoff-3](runs/make-signoff-3.rst) |
 | SLVT share | at most 35% per level | 3.1% partition, 1.8% top after the ECOs, 3.1% final partition | [route-4](runs/route-4.rst), [top-route-6](runs/top-route-6.rst), [final-3](runs/final-3.rst) |
 | RTL coverage | 90% of lines and branches | 100% and 100% (final partition 100% and 99.5%) | [make-signoff-3](runs/make-signoff-3.rst) |
 | power | no target | 896.9 mW for the top, 111.0 mW each partition's; 110.3 mW for the final partition | [make-signoff-3](runs/make-signoff-3.rst) |
@@ -169,9 +170,13 @@ build folder with `SIGNOFF_JOBS=4` on 15 cores, 2 h 35 min of it the base top's 
   failed on the partition's view, which the database had kept from the base partition; with
   the final partition's LEF read in (commit 9880d6e), it failed on 59 routing violations
   where that partition's obstructions grew under the top's wires. Commit 95be3be routes the
-  nets there again; its build and sign-off are still to be recorded. Until then the final
-  top's last complete judgement is make-signoff-2's on final-2's partition, OPEN on its
-  levels check alone.
+  90 nets there again (0 router violations), but the shared ECO that follows added 70 hold
+  buffers, its router over the whole top stopped with DRT-1231, and `flow/scripts/eco.tcl`
+  then failed to find the named instance, since it strips the escapes that the database
+  keeps. Looking the name up as printed fixes that, but the script is shared by every ECO
+  stage and the fix rebuilds both signed-off base levels. So `make signoff` at this commit
+  stops in the final top's build, and the final top's last complete judgement is
+  make-signoff-2's on final-2's partition, OPEN on its levels check alone.
 - The lock check is not applicable in a checkout without the specification's limits beside
   it, as in make-signoff-3; `signoff run --only lock` passed for all four configurations in
   a checkout that has them.
