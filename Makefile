@@ -124,12 +124,20 @@ clock_eco = sh -c 'ECO_INPUT=$(1) ECO_OUTPUT=$(2) $(OPENROAD) $(FLOW_DIR)/script
 ifeq ($(LEVEL),wred_top)
 # At the top the clock ECO comes first, since it changes no wire unless a clock pin's slew calls for it,
 # and the shared ECO then buffers only what extraction still shows, with a hold margin, and reroutes the top.
+# The final top's ECO routes only the nets that it changes (flow/scripts/wred_top/eco_held.tcl).
+ifeq ($(SUFFIX),_final)
+TOP_ECO := $(FLOW_DIR)/scripts/wred_top/eco_held.tcl
+TOP_ECO_INPUTS := $(TOP_ECO) $(FLOW_DIR)/scripts/eco_route.tcl $(FLOW_DIR)/scripts/eco_route_scratch.tcl
+else
+TOP_ECO := $(FLOW_DIR)/scripts/wred_top/eco.tcl
+TOP_ECO_INPUTS :=
+endif
 eco: eco_clock
 	$(STAGE) $(B)/6_eco.stamp $(B)/logs/6_eco.log $(B)/6_2_clock_balance.stamp \
 		$(OPEN) $(SDC) $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/wred_top/eco.tcl $(FLOW_DIR)/scripts/wred_top/port_reference.tcl \
-		$(FLOW_DIR)/scripts/wred_top/view_hold.tcl $(ECO_EXTRACT) -- \
+		$(FLOW_DIR)/scripts/wred_top/view_hold.tcl $(ECO_EXTRACT) $(TOP_ECO_INPUTS) -- \
 		sh -c 'ECO_INPUT=6_2_clock_balance ECO_OUTPUT=6_0_eco_input $(OPENROAD) $(FLOW_DIR)/scripts/wred_top/eco_extract.tcl && \
-			$(OPENROAD) $(FLOW_DIR)/scripts/wred_top/eco.tcl'
+			$(OPENROAD) $(TOP_ECO)'
 
 # The shared ECO's reroute moves every wire, so the clock ECO's flavour passes run once more on its result,
 # and change no wire.
