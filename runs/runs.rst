@@ -350,3 +350,34 @@ reach the stage that measures them.
      - 0
      - 465 router violations when stopped
      - 439.78 x 360.72 um
+   * - `top-final-held-1 <top-final-held-1.rst>`_
+     - ``wred_top`` final revision
+     - built to GDS on commit 893ef81: the ECO's 70 hold buffers routed with every other net
+       held (140 nets, 80 s), ECO stage 186 s
+     - +3.6 (flow's final report)
+     -
+     - +5.9 (flow's final report)
+     - 0
+     - 0 router violations
+     - 439.78 x 360.72 um
+   * - `make-signoff-4 <make-signoff-4.rst>`_
+     - all four configurations
+     - ``make signoff`` on commit 893ef81, stages up to date from make-signoff-3 and
+       top-final-held-1, signoff 1.6d: SIGNOFF PASS for both base levels, lock included; the
+       final partition OPEN on utilization; the final top FAIL on grid, routing, ir and drc
+     - +23.3, +5.7 (sign-off, base); +3.0 (final top)
+     - 0
+     - +1.8, +0.7 (sign-off, base); +4.6 (final top)
+     - 0
+     - base clean; final top: 24 corner-spacing violations
+     - 46.02% partition, 49.34% final partition
+   * - `top-final-held-2 <top-final-held-1.rst>`_
+     - ``wred_top`` final revision
+     - ECO stage again, with the nets of the router check's 38 new markers routed again with
+       every other net held: the same 38 markers after the round; stopped
+     -
+     -
+     -
+     - 0
+     - 38 router-check markers that the base top lacks
+     - 439.78 x 360.72 um

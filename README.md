@@ -162,10 +162,17 @@ build folder with `SIGNOFF_JOBS=4` on 15 cores, 2 h 35 min of it the base top's 
   violations after 19 minutes (run eco-route-2), so the shared ECO still reroutes the top.
 - The final revision's partition stands at 49.3% utilization against 48% after four
   attempts (runs final-1, final-2 and final-3, and the base's own reduction in route-4). The
-  decay costs 530 um2 of cells against the 270 budgeted; what is left to take is in the RTL
-  (the stamp carried past the third pipeline stage, about 270 flops, and 160 port stamp
-  flops; doc/plan.rst, Final revision). Its sign-off is OPEN on that goal alone (run
-  make-signoff-3). The final revision's hand-off views are therefore not signed off.
+  decay costs 530 um2 of cells against the 270 budgeted, and 48% needs 207 um2 less. Its
+  sign-off is OPEN on that goal alone (runs make-signoff-3 and make-signoff-4). The final
+  revision's hand-off views are therefore not signed off. Besides the RTL (the stamp carried
+  past the third pipeline stage, about 270 flops, and 160 port stamp flops; doc/plan.rst,
+  Final revision), a count of the routed final partition (7_final of run top-final-held-1)
+  shows three shares that the flow decides, none of them tried yet: 2,315 buffers (186.8 um2)
+  that the timing-driven global placement adds on 1,825 nets driven by one-unit cells, where
+  larger drivers would cost less; 3,586 inverters (158.2 um2) on the scan flops' QN outputs,
+  since SDFHx1 has no Q and synthesis maps each flop to DFFHQN with an inverter on its output
+  that the logic absorbs only in part; and 576
+  tie cells (25.2 um2), one on each write-mask pin of the nine register files.
 - The final top on final-3's partition is not judged yet. Its first run in make-signoff-3
   failed on the partition's view, which the database had kept from the base partition; with
   the final partition's LEF read in (commit 9880d6e), it failed on 59 routing violations
