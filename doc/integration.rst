@@ -116,14 +116,16 @@ against 111.0 mW for the base partition (run final-3).
 Open
 ----
 
-The base revision signs off at both levels (runs make-signoff-2 and make-signoff-3, the
-second rebuilt from an empty build folder with the same figures): setup +5.7 ps at SS and
-hold +0.7 ps at FF at the top, port registers within 44.0 ps of the mean clock arrival, and
-flat timing across the hierarchy passes with +1.9 ps of hold. Its views are those of a
-signed-off block. The final partition passes every check but one: it misses its utilization
-budget (49.3% against 48%) after four attempts. The final top on that partition is not yet
-judged: its first runs failed on the partition's view and then on 59 routing violations
-where the final partition's obstructions grew under the top's wires, and its rebuild with the
-nets there routed again stopped in the shared ECO's router (run make-signoff-3). With final-2's partition the final top
-was open only on its levels check, and its flat timing passed (+3.6 ps of hold, run
-make-signoff-2). The final revision's views are complete and timed, but not signed off.
+The base revision signs off at both levels (runs make-signoff-2, make-signoff-3 and
+make-signoff-4, the third rebuilt from an empty build folder and the fourth judged by the
+machine's signoff 1.6d, all with the same figures): setup +5.7 ps at SS and hold +0.7 ps at FF
+at the top, port registers within 44.0 ps of the mean clock arrival, and flat timing across
+the hierarchy passes with +1.9 ps of hold. Its views are those of a signed-off block. The
+final partition passes every check but one: it misses its utilization budget (49.3% against
+48%) after four attempts. The final top on that partition has no sign-off yet: its runs failed
+in turn on the partition's view, on routing at the final partition's grown obstructions, in
+its ECO's router (DRT-1231), and, with an ECO that routed only its own nets, on corner spacing
+and on the new cells' supplies (run make-signoff-4, where its timing, frozen placement and
+flat timing passed). Its ECO now routes the whole top again with those faults fixed (run
+top-final-route-5). With final-2's partition the final top was open only on its levels check,
+and its flat timing passed (+3.6 ps of hold, run make-signoff-2). The final revision's views are complete and timed, but not signed off.
