@@ -126,6 +126,7 @@ final partition passes every check but one: it misses its utilization budget (49
 in turn on the partition's view, on routing at the final partition's grown obstructions, in
 its ECO's router (DRT-1231), and, with an ECO that routed only its own nets, on corner spacing
 and on the new cells' supplies (run make-signoff-4, where its timing, frozen placement and
-flat timing passed). Its ECO now routes the whole top again with those faults fixed (run
-top-final-route-5). With final-2's partition the final top was open only on its levels check,
+flat timing passed). With those faults fixed and its ECO routing the whole top again, the
+router stopped on the same DRT-1231 and then stalled (run top-final-route-5), so no final top
+stands on final-3's partition. With final-2's partition the final top was open only on its levels check,
 and its flat timing passed (+3.6 ps of hold, run make-signoff-2). The final revision's views are complete and timed, but not signed off.

@@ -381,3 +381,13 @@ reach the stage that measures them.
      - 0
      - 38 router-check markers that the base top lacks
      - 439.78 x 360.72 um
+   * - `top-final-route-5 <top-final-route-5.rst>`_
+     - ``wred_top`` final revision
+     - ECO with the router over the whole top (commit c42f4c5): DRT-1231 on the same SE pin, then
+       the recovery's rerun stalled at 928 violations; stopped
+     -
+     -
+     - -0.1 (flow's extraction, before the ECO)
+     - 0
+     - 928 router violations when stopped
+     - 439.78 x 360.72 um

@@ -13,13 +13,16 @@ source $::env(FLOW_DIR)/scripts/wred_top/route_check.tcl
 # (flow/scripts/eco_route.tcl) left 24 corner-spacing violations against held wiring that its
 # scratch session did not report, and routing those nets again gave the same 38 markers (runs
 # top-final-held-1 and top-final-held-2).
+# Each run of the router is bounded at ten passes: the top's ECO routers that converged took four
+# (top-route-6, top-final-route-1), and the one after the recovery in top-final-route-5 stayed at 928
+# violations from its third pass on, where the router's own bound of 64 passes would take ten hours.
 rename detailed_route shared_detailed_route
 proc detailed_route {args} {
     set block [ord::get_db_block]
     utl::teeStringEnd
     for {set attempt 0} {1} {incr attempt} {
         utl::teeStringBegin
-        set failed [catch {shared_detailed_route {*}$args} message]
+        set failed [catch {shared_detailed_route {*}$args -droute_end_iter 10} message]
         set log [utl::teeStringEnd]
         if {!$failed} {
             break

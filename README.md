@@ -26,8 +26,8 @@ recorded). The final top on that partition has no sign-off yet: its flow failed 
 stale partition view, on routing at the partition's grown obstructions, on the router's
 DRT-1231 in its ECO, and on corner spacing and unconnected supplies when its ECO routed only
 its own nets (runs make-signoff-3, top-final-route-4, top-final-held-1 and make-signoff-4).
-Commit c42f4c5 routes its ECO over the whole top again, with the fixes (run
-top-final-route-5). The last complete judgement of the final top is run make-signoff-2
+With commit c42f4c5 its ECO routes the whole top again with those fixes, but the router
+stalled after the same DRT-1231 (run top-final-route-5), so no final top stands on it. The last complete judgement of the final top is run make-signoff-2
 (commit ae691f2, with the final partition of final-2): `SIGNOFF OPEN`, open only on its levels
 check, which follows the final partition. The top's ECO keeps extra hold margin where the
 partitions' timing views read more hold than flat timing (doc/plan.rst, Clocks and modes),
@@ -184,8 +184,10 @@ build folder with `SIGNOFF_JOBS=4` on 15 cores, 2 h 35 min of it the base top's 
   round trip of the first stage leaves unconnected. `flow/scripts/wred_top/eco_final.tcl`
   now routes the whole top with a recovery that looks the cell up as printed, reconnects
   the supplies, and stops unless the router's own rule check finds nothing that the base
-  top lacks; its first build (run top-final-route-5) recovered from the same DRT-1231 and
-  was still routing when this was written. The shared script keeps its fault, which the
+  top lacks; its build (run top-final-route-5) met the same DRT-1231, and after the recovery
+  the router stalled at 928 violations and was stopped. The register lies in the crowded
+  south strip under `u_partition_0`, with no new cell near it; what takes its pin's access
+  is not found yet. The shared script keeps its fault, which the
   base levels' ECOs never reach; changing it rebuilds both signed-off base levels.
 - The lock check is not applicable in a checkout without the specification's limits beside
   it, as in make-signoff-3; make-signoff-4 ran in a checkout that has them, and lock passed
