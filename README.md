@@ -187,8 +187,10 @@ build folder with `SIGNOFF_JOBS=4` on 15 cores, 2 h 35 min of it the base top's 
   top lacks; its build (run top-final-route-5) met the same DRT-1231, and after the recovery
   the router stalled at 928 violations and was stopped. The register lies in the crowded
   south strip under `u_partition_0`, with no new cell near it; what takes its pin's access
-  is not found yet. The shared script keeps its fault, which the
-  base levels' ECOs never reach; changing it rebuilds both signed-off base levels.
+  is not found yet. Its router now stops after ten passes, so `make signoff` at this commit
+  fails in the final top's ECO stage within about three hours instead of running on. The
+  shared script keeps its fault, which the base levels' ECOs never reach; changing it
+  rebuilds both signed-off base levels.
 - The lock check is not applicable in a checkout without the specification's limits beside
   it, as in make-signoff-3; make-signoff-4 ran in a checkout that has them, and lock passed
   for every configuration.
