@@ -124,11 +124,11 @@ clock_eco = sh -c 'ECO_INPUT=$(1) ECO_OUTPUT=$(2) $(OPENROAD) $(FLOW_DIR)/script
 ifeq ($(LEVEL),wred_top)
 # At the top the clock ECO comes first, since it changes no wire unless a clock pin's slew calls for it,
 # and the shared ECO then buffers only what extraction still shows, with a hold margin, and reroutes the top.
-# The final top's ECO recovers from the router's DRT-1231, checks the routing against the base top's and
+# The final top's ECO routes every net afresh, as the base top's does, recovers from the router's DRT-1231 and
 # connects new cells' supplies (flow/scripts/wred_top/eco_final.tcl).
 ifeq ($(SUFFIX),_final)
 TOP_ECO := $(FLOW_DIR)/scripts/wred_top/eco_final.tcl
-TOP_ECO_INPUTS := $(TOP_ECO) $(FLOW_DIR)/scripts/wred_top/route_check.tcl
+TOP_ECO_INPUTS := $(TOP_ECO)
 else
 TOP_ECO := $(FLOW_DIR)/scripts/wred_top/eco.tcl
 TOP_ECO_INPUTS :=

@@ -1,28 +1,49 @@
 # Final top ECO: the top ECO (flow/scripts/wred_top/eco.tcl, and through it flow/scripts/eco.tcl) with
 # three changes that only the final top needs. The base top keeps the shared scripts as they were
 # signed off, since a change to them would rebuild both signed-off base levels.
-source $::env(FLOW_DIR)/scripts/wred_top/route_check.tcl
 
-# 1. Recovery from DRT-1231. The router can stop on a pin without an access point, on a cell that no
-# change touched (top-final-route-4: the SE pin of a register in u_edge_0). The shared script's
-# recovery looks the cell up with the escapes of its name stripped, which the database keeps, and
-# fails. Here the cell is looked up as the router prints it, the wires of its nets go, and the router
-# runs again, up to three times. The shared script captures the router's log to read the pin; that
-# capture is ended here and begun again, since captures can't nest.
-# The router runs over the whole die: routing only the changed nets with every other net held
-# (flow/scripts/eco_route.tcl) left 24 corner-spacing violations against held wiring that its
-# scratch session did not report, and routing those nets again gave the same 38 markers (runs
-# top-final-held-1 and top-final-held-2).
-# Each run of the router is bounded at ten passes: the top's ECO routers that converged took four
-# (top-route-6, top-final-route-1), and the one after the recovery in top-final-route-5 stayed at 928
-# violations from its third pass on, where the router's own bound of 64 passes would take ten hours.
+# 1. The router takes every signal net afresh, as in the base top's ECO. There the database carries the
+# global router's guides of every net, and the detailed router routes the whole top from its first pass
+# (run top-route-6: 186,093 guides, 909 violations after the first pass, none after the fifth). The
+# final top's first stage reads the base top back through DEF, which keeps no guides and none of the
+# router's stored access points, so the shared ECO's router had guides for its 140 changed nets alone
+# and worked on the wiring read back: it began at 526 violations and stopped with DRT-1231 on a pin that
+# no change touched, twice, on wiring that ended on the pin away from the access points that the router
+# computed afresh (runs top-final-route-4 and top-final-route-5). Routing only the changed nets with
+# every other net held left corner-spacing violations that its scratch session did not see (runs
+# top-final-held-1 and top-final-held-2). Here, before the detailed router's first run, every signal
+# net's wires go and the global router routes every net with the top's layer adjustments, as in the
+# global route stage (flow/scripts/global_route.tcl), so that the detailed router starts as the base
+# top's ECO did, from guides and with no wiring of its own to keep.
+# A router stop with DRT-1231 is still recovered: the cell is looked up as the router prints it (the
+# shared script strips the escapes of its name and fails), the wires of its nets go, and the router runs
+# again, up to three times. The shared script captures the router's log to read the pin; that capture
+# is ended here and begun again, since captures can't nest.
+# Each run of the router is bounded at sixteen passes: the top's routers that converged took eight from
+# scratch (top-route-6's route stage) and five in the ECO (top-route-6), and one that did not stayed at
+# 928 violations from its third pass on (top-final-route-5), where the router's own bound of 64 passes
+# would take ten hours.
 rename detailed_route shared_detailed_route
 proc detailed_route {args} {
+    global build layer_adjustments
     set block [ord::get_db_block]
     utl::teeStringEnd
+    set removed 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr removed
+        }
+    }
+    puts "Wires of $removed signal nets removed; the global router routes every net"
+    foreach {layer adjustment} $layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    pin_access
+    global_route -congestion_iterations 50 -congestion_report_file $build/reports/6_eco_congestion_full.rpt
     for {set attempt 0} {1} {incr attempt} {
         utl::teeStringBegin
-        set failed [catch {shared_detailed_route {*}$args -droute_end_iter 10} message]
+        set failed [catch {shared_detailed_route {*}$args -droute_end_iter 16} message]
         set log [utl::teeStringEnd]
         if {!$failed} {
             break
@@ -48,39 +69,12 @@ proc detailed_route {args} {
         }
     }
     utl::teeStringBegin
-    route_check_against_base
 }
 
-# 2. The router's rule check over the whole die against the base top's, which sign-off passes. The base
-# top has markers of its own (206, of rules and exceptions that sign-off's reading of the layout does
-# not count), so only markers that it lacks stop the stage.
-proc route_check_against_base {} {
-    global build
-    file mkdir $build/eco_route
-    set base_report $build/eco_route/base_route_check.rpt
-    exec env ROUTE_CHECK_DB=build/wred_top/6_3_trim.odb ROUTE_CHECK_REPORT=$base_report \
-        openroad -no_init -no_splash -threads $::env(THREADS) -exit \
-        $::env(FLOW_DIR)/scripts/wred_top/route_check.tcl >$build/eco_route/base_route_check.log 2>@1
-    set base {}
-    foreach marker [route_check_markers $base_report] {
-        dict set base $marker 1
-    }
-    set report $build/eco_route/route_check.rpt
-    route_check_report $report eco_route_check
-    set new {}
-    foreach marker [route_check_markers $report] {
-        if {![dict exists $base $marker]} {
-            lappend new $marker
-        }
-    }
-    puts "Route check: [llength $new] markers that the base top's [dict size $base] do not include"
-    if {[llength $new]} {
-        foreach marker [lrange $new 0 19] {
-            puts "  $marker"
-        }
-        error "route check: [llength $new] new markers, see $report"
-    }
-}
+# 2. The router's count over the whole die decides, as in the base top's ECO (flow/scripts/eco.tcl). The
+# comparison of the router's rule check with the base top's markers (commit c42f4c5) is gone: it keyed
+# markers by place, and the base top's 206 (sign-off's routing check, which leaves out a bare check's
+# false markers at its tiles' edges, passed that top) would lie elsewhere after a route afresh.
 
 # 3. The first stage reads the base top back through DEF, which keeps the supply connections of the
 # cells then placed but not the rules that connect new ones: the fillers and hold buffers that the ECO
