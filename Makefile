@@ -59,7 +59,7 @@ BLOCK_STAMP :=
 BLOCK_GDS_STAMP :=
 endif
 
-.PHONY: final_sources handoff all synth floorplan scan pdn global_place place cts global_route route eco eco_clock_sinks eco_clock eco_trim final gds abstract placed_views block block_gds signoff check_floorplan check_floorplan_ci ci clean
+.PHONY: final_sources handoff all synth floorplan scan pdn global_place place cts global_route route eco eco_hold eco_clock_sinks eco_clock eco_trim final gds abstract placed_views block block_gds signoff check_floorplan check_floorplan_ci ci clean
 
 all: gds
 
@@ -140,12 +140,28 @@ eco: eco_clock
 		sh -c 'ECO_INPUT=6_2_clock_balance ECO_OUTPUT=6_0_eco_input $(OPENROAD) $(FLOW_DIR)/scripts/wred_top/eco_extract.tcl && \
 			$(OPENROAD) $(TOP_ECO)'
 
+ifeq ($(SUFFIX),_final)
+# The final top's ECO routes every net afresh, and its hold pass then repairs hold on the new wiring and
+# routes only the nets that it changes (flow/scripts/wred_top/eco_final_hold.tcl).
+eco_hold: eco
+	$(STAGE) $(B)/6_4_hold.stamp $(B)/logs/6_4_hold.log $(B)/6_eco.stamp \
+		$(OPEN) $(SDC) $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/wred_top/eco.tcl $(FLOW_DIR)/scripts/wred_top/port_reference.tcl \
+		$(FLOW_DIR)/scripts/wred_top/view_hold.tcl $(ECO_EXTRACT) $(FLOW_DIR)/scripts/wred_top/eco_final_hold.tcl -- \
+		sh -c 'ECO_INPUT=6_eco ECO_OUTPUT=6_4_hold_input $(OPENROAD) $(FLOW_DIR)/scripts/wred_top/eco_extract.tcl && \
+			$(OPENROAD) $(FLOW_DIR)/scripts/wred_top/eco_final_hold.tcl'
+TRIM_AFTER := eco_hold
+TRIM_INPUT := 6_4_hold
+else
+TRIM_AFTER := eco
+TRIM_INPUT := 6_eco
+endif
+
 # The shared ECO's reroute moves every wire, so the clock ECO's flavour passes run once more on its result,
 # and change no wire.
-eco_trim: eco
-	$(STAGE) $(B)/6_3_trim.stamp $(B)/logs/6_3_trim.log $(B)/6_eco.stamp \
+eco_trim: $(TRIM_AFTER)
+	$(STAGE) $(B)/6_3_trim.stamp $(B)/logs/6_3_trim.log $(B)/$(TRIM_INPUT).stamp \
 		$(OPEN) $(SDC) $(ECO_EXTRACT) $(CLOCK_ECO) -- \
-		$(call clock_eco,6_eco,6_3_trim_input,6_3_balance,6_3_trim)
+		$(call clock_eco,$(TRIM_INPUT),6_3_trim_input,6_3_balance,6_3_trim)
 else
 eco: route
 	$(STAGE) $(B)/6_eco.stamp $(B)/logs/6_eco.log $(B)/5_2_route.stamp \
