@@ -34,6 +34,42 @@ proc write_db {path} {
     shared_write_db $path
 }
 
+# No cell of the base top moves (the [frozen] check, which failed make-signoff-5's first judgement of
+# the final top on one cell that this pass's setup repair had sized up and the legalizer then moved by
+# two sites). Before the shared script's legalization, a cell that the repairs gave a master of
+# another width gets its own master back, and every cell that the repairs resized is locked with the
+# unchanged ones, so that only the new cells are placed. The shared script's map of the masters as
+# routed (masters) names the cells that were there before.
+rename detailed_placement shared_detailed_placement
+proc detailed_placement {args} {
+    global masters
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set restored 0
+    set held {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name] || [$inst getPlacementStatus] ne "PLACED"} {
+            continue
+        }
+        set original [$db findMaster [dict get $masters $name]]
+        if {[[$inst getMaster] getName] eq [$original getName]} {
+            continue
+        }
+        if {[[$inst getMaster] getWidth] != [$original getWidth]} {
+            $inst swapMaster $original
+            incr restored
+        }
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+    puts "Resized cells: $restored given their own masters back for their width, [llength $held] held in place"
+    shared_detailed_placement {*}$args
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+}
+
 # The router over every net. Every signal wire goes, and the global routes stay, so that the router
 # routes from them as in the ECO stage. A router stop with DRT-1231 is recovered as there: the cell is
 # looked up as the router prints it, and the router runs again, up to three times. The shared script's
