@@ -122,11 +122,12 @@ machine's signoff 1.6d, all with the same figures): setup +5.7 ps at SS and hold
 at the top, port registers within 44.0 ps of the mean clock arrival, and flat timing across
 the hierarchy passes with +1.9 ps of hold. Its views are those of a signed-off block. The
 final partition passes every check but one: it misses its utilization budget (49.3% against
-48%) after four attempts. The final top on that partition has no sign-off yet: its runs failed
-in turn on the partition's view, on routing at the final partition's grown obstructions, in
-its ECO's router (DRT-1231), and, with an ECO that routed only its own nets, on corner spacing
-and on the new cells' supplies (run make-signoff-4, where its timing, frozen placement and
-flat timing passed). With those faults fixed and its ECO routing the whole top again, the
-router stopped on the same DRT-1231 and then stalled (run top-final-route-5), so no final top
-stands on final-3's partition. With final-2's partition the final top was open only on its levels check,
+48%) after four attempts. The final top on that partition: its runs failed in turn on the partition's view, on routing
+at the final partition's grown obstructions, in its ECO's router (DRT-1231), and, with an ECO
+that routed only its own nets, on corner spacing and on the new cells' supplies. Its ECO now
+routes every net afresh and a hold pass repairs hold on that wiring (run top-final-route-6);
+make-signoff-5 then failed it on frozen placement alone, one cell moved two sites, with setup
++8.4 ps, hold +7.8 ps, routing, DRC, LVS and IR passing. The fix (every base-top cell held in
+place in the hold pass) was rebuilt in run top-final-route-7, whose sign-off had not finished
+at this commit. With final-2's partition the final top was open only on its levels check,
 and its flat timing passed (+3.6 ps of hold, run make-signoff-2). The final revision's views are complete and timed, but not signed off.

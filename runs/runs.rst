@@ -391,3 +391,45 @@ reach the stage that measures them.
      - 0
      - 928 router violations when stopped
      - 439.78 x 360.72 um
+   * - `top-final-route-6 <top-final-route-6.rst>`_
+     - ``wred_top`` final revision
+     - ECO routing every net afresh (commit 3fc33ea): 0 router violations after eight passes,
+       48 min; then 166 endpoints short of hold at the flavour passes' margin, -8.4 ps after them
+     - +4.1 (flow's extraction)
+     -
+     - -8.4 (flow's extraction)
+     - 0
+     - 0 router violations
+     - 439.78 x 360.72 um
+   * - `top-final-route-6 <top-final-route-6.rst>`_ (hold pass, first version)
+     - ``wred_top`` final revision
+     - hold pass routing only its changed nets: DRT-1231 on two scan-enable pins, 1,133
+       violations after the second pass; stopped
+     - -22.4 (before the pass)
+     -
+     - -26.3 (before the pass)
+     - 0
+     - 1,133 router violations when stopped
+     - 439.78 x 360.72 um
+   * - `make-signoff-5 <make-signoff-5.rst>`_
+     - all four configurations
+     - ``make signoff`` on commit 8433ad2, building the final top's hold pass (323 hold buffers,
+       every net routed again, 0 violations): SIGNOFF PASS for both base levels; the final
+       partition OPEN on utilization; the final top FAIL on frozen placement (one cell moved two
+       sites), every other check passed, open on levels
+     - +23.3, +5.7 (base); +8.4 (final top)
+     - 0
+     - +1.8, +0.7 (base); +7.8 (final top)
+     - 0
+     - clean at every level
+     - 46.02% partition, 49.34% final partition
+   * - `top-final-route-7 <top-final-route-6.rst>`_
+     - ``wred_top`` final revision
+     - hold pass with every base-top cell held in place (commit b6de8d0): 2 sized-up cells given
+       their masters back, 323 hold buffers, every net routed again, 0 violations
+     - +6.3 (flow's extraction)
+     -
+     - +8.6 (flow's extraction)
+     - 0
+     - 0 router violations
+     - 439.78 x 360.72 um

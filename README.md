@@ -20,14 +20,21 @@ One `make signoff` run on commit 3417155 rebuilt both revisions from an empty bu
 a new machine (run make-signoff-3, 4 h 16 min): `SIGNOFF PASS wred_partition` and `SIGNOFF
 PASS wred_top` for the base revision, and the project's own checks pass on it. Run
 make-signoff-4 (commit 893ef81, its stages up to date, with the machine's signoff 1.6d and the
-lock check) gave the same verdicts and figures. The final partition, with a lighter clock tree
+lock check) gave the same verdicts and figures, and so did run make-signoff-5 (commit 8433ad2)
+for the base levels. The final partition, with a lighter clock tree
 (run final-3), is `SIGNOFF OPEN` on its utilization alone (49.3% against 48%, four attempts
-recorded). The final top on that partition has no sign-off yet: its flow failed in turn on a
-stale partition view, on routing at the partition's grown obstructions, on the router's
-DRT-1231 in its ECO, and on corner spacing and unconnected supplies when its ECO routed only
-its own nets (runs make-signoff-3, top-final-route-4, top-final-held-1 and make-signoff-4).
-With commit c42f4c5 its ECO routes the whole top again with those fixes, but the router
-stalled after the same DRT-1231 (run top-final-route-5), so no final top stands on it. The last complete judgement of the final top is run make-signoff-2
+recorded). The final top on that partition failed in turn on a stale partition view, on
+routing at the partition's grown obstructions, on the router's DRT-1231 in its ECO, and on
+corner spacing and unconnected supplies when its ECO routed only its own nets (runs
+make-signoff-3, top-final-route-4, top-final-held-1, make-signoff-4 and top-final-route-5).
+Since commits 3fc33ea and 8433ad2 its ECO routes every net afresh, as the base top's ECO does,
+and a hold pass repairs hold on that wiring and routes every net again (run top-final-route-6);
+make-signoff-5 judged it: `SIGNOFF FAIL`, 29 checks passed and one failed, frozen placement,
+on one base-top cell that the hold pass's setup repair had sized up and the legalizer moved by
+two sites (setup +8.4 ps, hold +7.8 ps, routing, DRC, LVS, IR and the clock targets pass), open
+on its levels check, which follows the final partition. Commit b6de8d0 keeps every base-top cell
+in place in that pass, and the final top rebuilt with it (run top-final-route-7) is
+in sign-off (run top-final-signoff-4), which had not finished at this commit. The last complete judgement of the final top is run make-signoff-2
 (commit ae691f2, with the final partition of final-2): `SIGNOFF OPEN`, open only on its levels
 check, which follows the final partition. The top's ECO keeps extra hold margin where the
 partitions' timing views read more hold than flat timing (doc/plan.rst, Clocks and modes),
@@ -39,8 +46,7 @@ the base top moved (runs top-route-6 and top-final-route-1).
 Base figures come from run make-signoff-3 (commit 3417155, rebuilt from an empty build folder),
 on the partition of route-4 and the top of top-route-6 rebuilt as they were; make-signoff-2's
 and make-signoff-4's were the same. The final partition's come from make-signoff-3's runs of
-the final partition of final-3 (make-signoff-4's the same), and the final top's from make-signoff-2 (the final top of top-final-route-1 on the
-final partition of final-2), unless another run is named.
+the final partition of final-3 (make-signoff-4's and make-signoff-5's the same), and the final top's from make-signoff-5 (the final top of top-final-route-6 on final-3's partition), unless another run is named.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -66,7 +72,7 @@ final partition of final-2), unless another run is named.
 | partition outline | up to 2:1, 44% start | 95.04 x 168.48 um (1.77:1), frozen; 43.0% at the floorplan, 46.02% routed | [route-4](runs/route-4.rst) |
 | top outline | 1:1 to 1.3:1, channels at most 12 um | 439.78 x 360.72 um (1.22:1), 11.8 um channels | [top-route-2](runs/top-route-2.rst) |
 | final revision, partition | at most 48% in the same outline | 49.3% routed (25,709 synthesized cells), after four attempts; setup +16.1 ps, hold +4.0 ps at sign-off | [final-3](runs/final-3.rst), [make-signoff-3](runs/make-signoff-3.rst) |
-| final revision, top | same pins, outline and placement as the base top | with final-2's partition: frozen check passes (pins, pin order, outline, placement); setup +4.3 ps, hold +2.4 ps at sign-off; flat hold +3.6 ps at FF (own check). With final-3's partition and the ECO routing only its own nets: frozen, timing (setup +3.0 ps, hold +4.6 ps) and flat timing (+5.8 ps hold at FF) pass, but routing (24 corner-spacing violations), grid, IR and DRC fail | [top-final-route-1](runs/top-final-route-1.rst), [make-signoff-2](runs/make-signoff-2.rst), [make-signoff-4](runs/make-signoff-4.rst) |
+| final revision, top | same pins, outline and placement as the base top | with final-3's partition (make-signoff-5, final top of top-final-route-6): setup +8.4 ps, hold +7.8 ps at FF at sign-off; routing, DRC, LVS, IR (0.52%), clock targets (41.6 ps, 52.0 ps) pass; frozen placement fails on one cell moved two sites, fixed in commit b6de8d0 and rebuilt (top-final-route-7), its sign-off (top-final-signoff-4) not finished at this commit. With final-2's partition: frozen passes; setup +4.3 ps, hold +2.4 ps; flat hold +3.6 ps at FF (own check) | [top-final-route-6](runs/top-final-route-6.rst), [make-signoff-5](runs/make-signoff-5.rst), [make-signoff-2](runs/make-signoff-2.rst) |
 | SLVT share | at most 35% per level | 3.1% partition, 1.8% top after the ECOs, 3.1% final partition | [route-4](runs/route-4.rst), [top-route-6](runs/top-route-6.rst), [final-3](runs/final-3.rst) |
 | RTL coverage | 90% of lines and branches | 100% and 100% (final partition 100% and 99.5%) | [make-signoff-3](runs/make-signoff-3.rst) |
 | power | no target | 896.9 mW for the top, 111.0 mW each partition's; 110.3 mW for the final partition | [make-signoff-3](runs/make-signoff-3.rst) |
@@ -152,16 +158,20 @@ build folder with `SIGNOFF_JOBS=4` on 15 cores, 2 h 35 min of it the base top's 
 - Each pass of the router over the top routes every net, although the ECO removes only the
   changed nets' wires: 77 minutes for the first routing at 10 threads (run top-route-3), then
   about 37 minutes for the shared ECO's 302 hold buffers (run top-route-6), and 32 minutes
-  for the final top's single hold buffer (run top-final-route-1). The regions,
+  for the final top's single hold buffer (run top-final-route-1). The final top's ECO and its
+  hold pass route every net afresh, 48 and 55 minutes (run top-final-route-6). The regions,
   balanced on placement estimates, come out up to 107 ps apart at FF once extracted, which
-  is where most hold buffers come from. `flow/scripts/eco_route.tcl` routes only an ECO's
-  nets and holds every other net's wiring, but its wires can break a rule that its own
-  router does not report against held wiring: the final top routed so (run
-  top-final-held-1, 90 nets in its first stage and the ECO's 140) had 24 corner-spacing
-  violations at sign-off (make-signoff-4), and routing those nets again gave the same
-  markers (top-final-held-2). Only the final top's first stage still uses it; the ECO after
-  it routes the whole top. On the base top's ECO it was slower than the router as well
-  (run eco-route-2).
+  is where most hold buffers come from. Routing only the changed nets has not worked at the
+  top: `flow/scripts/eco_route.tcl` routes only an ECO's nets and holds every other net's
+  wiring, but its wires can break a rule that its own router does not report against held
+  wiring (run top-final-held-1: 24 corner-spacing violations at sign-off in make-signoff-4,
+  and the same markers after routing those nets again, top-final-held-2), and the router
+  itself, given guides for the changed nets alone, stopped with DRT-1231 on scan-enable pins
+  that no change touched, on wiring read back through DEF (top-final-route-4 and -5) and on
+  wiring of its own (the first version of the hold pass, top-final-route-6). Only the final
+  top's first stage still uses `eco_route.tcl`, for the 90 nets at the final partition's grown
+  obstructions; the ECO after it routes them afresh. On the base top's ECO it was slower than
+  the router as well (run eco-route-2).
 - The final revision's partition stands at 49.3% utilization against 48% after four
   attempts (runs final-1, final-2 and final-3, and the base's own reduction in route-4). The
   decay costs 530 um2 of cells against the 270 budgeted, and 48% needs 207 um2 less. Its
@@ -174,23 +184,33 @@ build folder with `SIGNOFF_JOBS=4` on 15 cores, 2 h 35 min of it the base top's 
   larger drivers would cost less; 3,586 inverters (158.2 um2) on the scan flops' QN outputs,
   since SDFHx1 has no Q and synthesis maps each flop to DFFHQN with an inverter on its output
   that the logic absorbs only in part; and 576
-  tie cells (25.2 um2), one on each write-mask pin of the nine register files.
-- The final top on final-3's partition has no sign-off yet. make-signoff-3 found its partition
-  view stale (fixed by commit 9880d6e) and then 59 routing violations at the final
-  partition's grown obstructions (fixed by commit 95be3be). Its shared ECO then stopped on
-  DRT-1231, whose recovery in `flow/scripts/eco.tcl` fails on escaped names
-  (top-final-route-4); routing only the ECO's nets (top-final-held-1) gave a final top that
-  make-signoff-4 failed on corner spacing and on the new cells' supplies, which the DEF
-  round trip of the first stage leaves unconnected. `flow/scripts/wred_top/eco_final.tcl`
-  now routes the whole top with a recovery that looks the cell up as printed, reconnects
-  the supplies, and stops unless the router's own rule check finds nothing that the base
-  top lacks; its build (run top-final-route-5) met the same DRT-1231, and after the recovery
-  the router stalled at 928 violations and was stopped. The register lies in the crowded
-  south strip under `u_partition_0`, with no new cell near it; what takes its pin's access
-  is not found yet. Its router now stops after ten passes, so `make signoff` at this commit
-  fails in the final top's ECO stage within about three hours instead of running on. The
-  shared script keeps its fault, which the base levels' ECOs never reach; changing it
-  rebuilds both signed-off base levels.
+  tie cells (25.2 um2), one on each write-mask pin of the nine register files. A probe
+  outside make (4 threads, on the final partition's floorplanned database, not an attempt of
+  its own) kept the global placement's resizer changes virtual (`-keep_resize_below_overflow
+  0`): the placement stage's electrical repair then inserted 776 buffers on 219 nets instead,
+  and the design area after placement was 7,437 um2 against 7,427 um2, so the placement
+  buffers are the slew repair's share, which a timing-driven placement without them does not
+  save.
+- The final top on final-3's partition: make-signoff-3 found its partition view stale (fixed
+  by commit 9880d6e) and then 59 routing violations at the final partition's grown
+  obstructions (fixed by commit 95be3be). Its shared ECO then stopped on DRT-1231, whose
+  recovery in `flow/scripts/eco.tcl` fails on escaped names (top-final-route-4); routing only
+  the ECO's nets (top-final-held-1) gave a final top that make-signoff-4 failed on corner
+  spacing and on the new cells' supplies, which the DEF round trip of the first stage leaves
+  unconnected; the router over the whole top, on the wiring read back, stopped on the same
+  DRT-1231 and stalled (top-final-route-5). The cause: DEF keeps neither the global router's
+  guides nor the detailed router's access points, so the router worked on the wiring read back
+  rather than routing every net from guides as the base top's ECO does. Since commit 3fc33ea
+  `flow/scripts/wred_top/eco_final.tcl` removes every signal wire and routes every net
+  afresh, with the recovery that looks the cell up as printed and the supply rules restored;
+  on that wiring hold moved by up to 10 ps in clock region south_2, so a hold pass
+  (`flow/scripts/wred_top/eco_final_hold.tcl`, commit 8433ad2) repairs hold on its
+  parasitics and routes every net again from the same guides (run top-final-route-6).
+  make-signoff-5 failed that final top on frozen placement alone (one cell moved two sites by
+  the legalizer after the hold pass had sized it up); commit b6de8d0 holds every base-top cell
+  in place in that pass, and the final top rebuilt with it (top-final-route-7) had its
+  sign-off running at this commit. The shared script keeps its escaped-name fault, which the base levels' ECOs
+  never reach; changing it rebuilds both signed-off base levels.
 - The lock check is not applicable in a checkout without the specification's limits beside
   it, as in make-signoff-3; make-signoff-4 ran in a checkout that has them, and lock passed
   for every configuration.
@@ -240,4 +260,8 @@ build folder with `SIGNOFF_JOBS=4` on 15 cores, 2 h 35 min of it the base top's 
   the same reason the top's final stage and its shared ECO run the shared scripts through
   small wrappers (`flow/scripts/wred_top/final.tcl` holds the input's name with a variable
   trace, `flow/scripts/wred_top/eco.tcl` gives the hold repair its margin by wrapping
-  `repair_timing`) instead of a setting in the shared scripts.
+  `repair_timing`) instead of a setting in the shared scripts. The final top's hold pass
+  (`flow/scripts/wred_top/eco_final_hold.tcl`) repeats the router wrapper and the supply
+  rules of its ECO stage's `eco_final.tcl`; moving them into a file that both source would
+  change the ECO stage's inputs and rerun its 48-minute route, which the run that judged the
+  final top (make-signoff-5) used as it stands.
