@@ -57,5 +57,13 @@ Its cause and fix are in runs/top-final-route-6.rst (commit b6de8d0, run top-fin
 The project's own checks
 ------------------------
 
-They started after the sign-off runs; the scan shift simulation of both partitions passed, and
-the rest had not finished when this record was written.
+- Base: scan shift through every chain of both levels, four-state simulation of the RTL and the
+  netlist, flat timing across the hierarchy (setup +5.7 ps at slow, hold +1.9 ps at fast, +8.3 ps
+  across the partitions' edges) and the targets: all pass.
+- Final, on the final top of top-final-route-6: scan shift through every chain, four-state
+  simulation and flat timing (setup +8.4 ps at slow, hold +8.1 ps at fast, +12.8 ps across the
+  partitions' edges) pass; targets fail on the final partition's utilization, 49.3% against 48%
+  (the top's own targets pass: SLVT 1.6% of 17,569 cells, 12.00 um channels).
+
+The run ended at 07:05, after 3 h 4 min, with ``sign-off runs without SIGNOFF PASS:
+wred_top_final`` (the final partition's OPEN counts as not failed) and the final targets' miss.
