@@ -127,7 +127,8 @@ at the final partition's grown obstructions, in its ECO's router (DRT-1231), and
 that routed only its own nets, on corner spacing and on the new cells' supplies. Its ECO now
 routes every net afresh and a hold pass repairs hold on that wiring (run top-final-route-6);
 make-signoff-5 then failed it on frozen placement alone, one cell moved two sites, with setup
-+8.4 ps, hold +7.8 ps, routing, DRC, LVS and IR passing. The fix (every base-top cell held in
-place in the hold pass) was rebuilt in run top-final-route-7, whose sign-off had not finished
-at this commit. With final-2's partition the final top was open only on its levels check,
++8.4 ps, hold +7.8 ps, routing, DRC, LVS and IR passing. With every base-top cell held in place
+in the hold pass (run top-final-route-7) the final top is SIGNOFF OPEN, open only on its levels
+check, which follows the final partition (run top-final-signoff-4: frozen pins, pin order,
+outline and placement pass; setup +9.3 ps, hold +8.2 ps). With final-2's partition the final top was open only on its levels check,
 and its flat timing passed (+3.6 ps of hold, run make-signoff-2). The final revision's views are complete and timed, but not signed off.

@@ -433,3 +433,13 @@ reach the stage that measures them.
      - 0
      - 0 router violations
      - 439.78 x 360.72 um
+   * - `top-final-signoff-4 <top-final-route-6.rst>`_
+     - ``wred_top`` final revision
+     - ``signoff run`` on the final top of top-final-route-7 (commit b6de8d0): SIGNOFF OPEN, 30
+       passed, frozen among them, open on levels (the final partition's utilization)
+     - +9.3
+     - 0
+     - +8.2
+     - 0
+     - clean
+     - 439.78 x 360.72 um

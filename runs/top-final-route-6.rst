@@ -83,3 +83,37 @@ gets its own master back, and every resized cell is locked with the unchanged on
 legalizer places only the new cells. In the rebuild (run top-final-route-7) the pass reported
 "Resized cells: 2 given their own masters back for their width, 14 held in place" and inserted
 the same 323 hold buffers.
+The rebuild, ``make gds LEVEL=wred_top REVISION=final`` in a checkout of commit b6de8d0 on a
+copy of make-signoff-5's build folder (every stage before the hold pass up to date): 188,539
+guides, 7,984 violations after the router's first pass, then 955, 579, 13 and 0; the stage took
+3,447 s. The flavour passes (657 s) left the flow's setup at +6.3 ps and hold at +8.6 ps in func
+mode.
+
+top-final-signoff-4: its sign-off
+---------------------------------
+
+``signoff run signoff/wred_top_final.toml -j 8`` on that final top, its levels check reading the
+final partition's run of make-signoff-5 (the same partition), 06:52 to 07:31 (39 min)::
+
+    PASS  frozen       4 of 4 items passed, 72 s
+    OPEN  levels       0 of 1 items passed, 0 s
+    SIGNOFF OPEN wred_top_final (not signed off): 30 passed; open: levels; not applicable: antenna, rebuilt, faults
+
+Setup +9.3 ps at SS, hold +8.8 ps at FF in func mode and +8.2 ps in shift mode; routing 0
+violations, opens and shorts; DRC, LVS, gate simulation, mutants and record pass; IR drop 0.52%
+on VDD and VSS; port registers within 40.5 ps of the mean at SS and clock-pin slew 53.5 ps at
+TT; 891.34 mW. The levels check is open because the final partition is (its utilization,
+on the pending list).
+
+The project's own checks on it (``make own-checks-final`` in the same checkout, about 25 min): scan
+shift through every chain of both levels, four-state simulation of the RTL and the netlist, and
+flat timing across the hierarchy (setup +9.3 ps at slow, hold +8.1 ps at fast, +12.5 ps across
+the partitions' edges) pass; the targets fail on the final partition's utilization, 49.3%
+against 48%, and pass the top's own (SLVT share, channels, aspect ratio).
+
+What it decided
+---------------
+
+The final top on final-3's partition stands: every check of its sign-off passes but its levels
+check, which stays open as long as the final partition's utilization is. What is left for a
+release is one ``make signoff`` from a clean checkout at this state.

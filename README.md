@@ -34,9 +34,13 @@ on one base-top cell that the hold pass's setup repair had sized up and the lega
 two sites (setup +8.4 ps, hold +7.8 ps, routing, DRC, LVS, IR and the clock targets pass), open
 on its levels check, which follows the final partition. Commit b6de8d0 keeps every base-top cell
 in place in that pass, and the final top rebuilt with it (run top-final-route-7) is
-in sign-off (run top-final-signoff-4), which had not finished at this commit. The last complete judgement of the final top is run make-signoff-2
-(commit ae691f2, with the final partition of final-2): `SIGNOFF OPEN`, open only on its levels
-check, which follows the final partition. The top's ECO keeps extra hold margin where the
+`SIGNOFF OPEN` (run top-final-signoff-4, `signoff run` on commit b6de8d0 with its stages up to
+date): 30 checks passed, frozen pins, pin order, outline and placement among them, and it is
+open only on its levels check, which follows the final partition's utilization; setup +9.3 ps,
+hold +8.2 ps. The project's own checks on it (run top-final-signoff-4) pass scan shift through
+every chain, four-state simulation and flat timing (setup +9.3 ps, hold +8.1 ps), and fail the
+targets on the final partition's utilization alone. On final-2's partition the final top was judged in run make-signoff-2 (commit ae691f2):
+`SIGNOFF OPEN`, open only on its levels check as well. The top's ECO keeps extra hold margin where the
 partitions' timing views read more hold than flat timing (doc/plan.rst, Clocks and modes),
 and the final top is an ECO on the base top with the final partition's views, with no cell of
 the base top moved (runs top-route-6 and top-final-route-1).
@@ -72,7 +76,7 @@ the final partition of final-3 (make-signoff-4's and make-signoff-5's the same),
 | partition outline | up to 2:1, 44% start | 95.04 x 168.48 um (1.77:1), frozen; 43.0% at the floorplan, 46.02% routed | [route-4](runs/route-4.rst) |
 | top outline | 1:1 to 1.3:1, channels at most 12 um | 439.78 x 360.72 um (1.22:1), 11.8 um channels | [top-route-2](runs/top-route-2.rst) |
 | final revision, partition | at most 48% in the same outline | 49.3% routed (25,709 synthesized cells), after four attempts; setup +16.1 ps, hold +4.0 ps at sign-off | [final-3](runs/final-3.rst), [make-signoff-3](runs/make-signoff-3.rst) |
-| final revision, top | same pins, outline and placement as the base top | with final-3's partition (make-signoff-5, final top of top-final-route-6): setup +8.4 ps, hold +7.8 ps at FF at sign-off; routing, DRC, LVS, IR (0.52%), clock targets (41.6 ps, 52.0 ps) pass; frozen placement fails on one cell moved two sites, fixed in commit b6de8d0 and rebuilt (top-final-route-7), its sign-off (top-final-signoff-4) not finished at this commit. With final-2's partition: frozen passes; setup +4.3 ps, hold +2.4 ps; flat hold +3.6 ps at FF (own check) | [top-final-route-6](runs/top-final-route-6.rst), [make-signoff-5](runs/make-signoff-5.rst), [make-signoff-2](runs/make-signoff-2.rst) |
+| final revision, top | same pins, outline and placement as the base top | with final-3's partition (make-signoff-5, final top of top-final-route-6): setup +8.4 ps, hold +7.8 ps at FF at sign-off; routing, DRC, LVS, IR (0.52%), clock targets (41.6 ps, 52.0 ps) pass; frozen placement fails on one cell moved two sites, fixed in commit b6de8d0 and rebuilt (top-final-route-7), and then `SIGNOFF OPEN`, open on levels alone: frozen passes, setup +9.3 ps, hold +8.2 ps at FF, IR 0.52%, port registers within 40.5 ps at SS, clock-pin slew 53.5 ps at TT (top-final-signoff-4). With final-2's partition: frozen passes; setup +4.3 ps, hold +2.4 ps; flat hold +3.6 ps at FF (own check) | [top-final-route-6](runs/top-final-route-6.rst), [make-signoff-5](runs/make-signoff-5.rst), [top-final-signoff-4](runs/top-final-route-6.rst), [make-signoff-2](runs/make-signoff-2.rst) |
 | SLVT share | at most 35% per level | 3.1% partition, 1.8% top after the ECOs, 3.1% final partition | [route-4](runs/route-4.rst), [top-route-6](runs/top-route-6.rst), [final-3](runs/final-3.rst) |
 | RTL coverage | 90% of lines and branches | 100% and 100% (final partition 100% and 99.5%) | [make-signoff-3](runs/make-signoff-3.rst) |
 | power | no target | 896.9 mW for the top, 111.0 mW each partition's; 110.3 mW for the final partition | [make-signoff-3](runs/make-signoff-3.rst) |
@@ -208,8 +212,8 @@ build folder with `SIGNOFF_JOBS=4` on 15 cores, 2 h 35 min of it the base top's 
   parasitics and routes every net again from the same guides (run top-final-route-6).
   make-signoff-5 failed that final top on frozen placement alone (one cell moved two sites by
   the legalizer after the hold pass had sized it up); commit b6de8d0 holds every base-top cell
-  in place in that pass, and the final top rebuilt with it (top-final-route-7) had its
-  sign-off running at this commit. The shared script keeps its escaped-name fault, which the base levels' ECOs
+  in place in that pass, and the final top rebuilt with it (top-final-route-7) is `SIGNOFF
+  OPEN`, open only on its levels check (top-final-signoff-4). The shared script keeps its escaped-name fault, which the base levels' ECOs
   never reach; changing it rebuilds both signed-off base levels.
 - The lock check is not applicable in a checkout without the specification's limits beside
   it, as in make-signoff-3; make-signoff-4 ran in a checkout that has them, and lock passed
@@ -217,7 +221,10 @@ build folder with `SIGNOFF_JOBS=4` on 15 cores, 2 h 35 min of it the base top's 
 - Release 1.0 (tag `v1.0`, commit f1afc00) is the state of run make-signoff-2 on commit
   ae691f2: the base revision signed off at both levels, and the final revision OPEN only on
   the final partition's utilization (50.2% then). The lighter clock tree of final-3 and the
-  final top's fixes since are not in a release.
+  final top's fixes since are not in a release: the final top of commit b6de8d0 was judged by
+  `signoff run` on its rebuilt stages (top-final-signoff-4), not by one `make signoff` from a
+  clean checkout, which a release needs (make-signoff-3 took 4 h 16 min from an empty build
+  folder, and the final top's ECO and hold pass now route it twice, 48 and 55 minutes).
 - The final bench tests intervals of up to 32,768 slots on every partition (run
   final-bench-1). Bits 15 to 22 of the interval slot count matter only for intervals of
   65,536 slots and more, which only partition 3 gets, and only its interval number is
