@@ -17,12 +17,11 @@ set_clock_uncertainty -setup 30 [get_clocks $clock]
 set_clock_uncertainty -hold 10 [get_clocks $clock]
 
 # Scan enable
+# Held low in func mode, so capture paths are timed through the flops' D pins. In shift mode it is data
+# against scan_clk with the 550 ps budget of the test pins below, so its tree to every scan flop and clock
+# gate has setup and hold checks, and both the chains and the capture paths are timed.
 if {$mode eq "func"} {
-    # Held low in func mode, so capture paths are timed through the flops' D pins
     set_case_analysis 0 [get_ports scan_enable]
-} else {
-    # Held high in shift mode, so only the chains are timed
-    set_case_analysis 1 [get_ports scan_enable]
 }
 
 # On-chip variation

@@ -29,8 +29,9 @@ if {$mode eq "func"} {
     create_clock -name scan_clk -period 10000 [get_ports scan_clk]
     # The clock mux passes scan_clk in shift mode
     set_case_analysis 1 [get_ports test_mode]
-    # Scan enable is held high in shift mode, so only the chains are timed
-    set_case_analysis 1 [get_ports scan_enable]
+    # Scan enable is data against scan_clk in shift mode, with the 550 ps budget of the test pins below, so
+    # its tree to every scan flop, clock gate and partition has setup and hold checks, and both the chains
+    # and the capture paths are timed.
 }
 set_clock_uncertainty -setup 30 [get_clocks $clock]
 set_clock_uncertainty -hold 10 [get_clocks $clock]

@@ -21,8 +21,9 @@ repair_timing -setup -setup_margin $tree_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 
 # Shift paths
-# The scan enable is held high for a second hold repair, which reaches the chains' scan inputs.
-set_case_analysis 1 [get_ports scan_enable]
+# The scan enable is left free for a second hold repair, as in shift mode, which reaches the chains' scan
+# inputs and the scan enable's own tree.
+unset_case_analysis [get_ports scan_enable]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_enable]
 detailed_placement

@@ -17,14 +17,14 @@ foreach corner $stage_corners {
     read_spef -corner $corner $build/6_0_eco_input.spef
 }
 
-# Misses in capture, and hold on the chains with the scan enable held high
+# Misses in capture, and hold in shift mode, where the scan enable is free
 proc misses {} {
     set found [dict create \
         setup [expr {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0}] \
         hold [expr {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0}] \
         slew [sta::max_slew_violation_count] \
         capacitance [sta::max_capacitance_violation_count]]
-    set_case_analysis 1 [get_ports scan_enable]
+    unset_case_analysis [get_ports scan_enable]
     dict set found shift_hold [expr {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0}]
     set_case_analysis 0 [get_ports scan_enable]
     return $found
@@ -81,7 +81,7 @@ if {[dict get $before hold]} {
     repair_timing -hold -hold_margin 0
 }
 if {[dict get $before shift_hold]} {
-    set_case_analysis 1 [get_ports scan_enable]
+    unset_case_analysis [get_ports scan_enable]
     repair_timing -hold -hold_margin 0
     set_case_analysis 0 [get_ports scan_enable]
 }

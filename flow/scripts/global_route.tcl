@@ -23,7 +23,7 @@ report_worst_slack -min -digits 1
 repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin -max_wire_length $route_max_wire_um
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
-set_case_analysis 1 [get_ports scan_enable]
+unset_case_analysis [get_ports scan_enable]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_enable]
 global_route -start_incremental

@@ -294,6 +294,7 @@ report_spread "After [llength $moves] moves"
 # so the registers behind the gates went untimed, and the shift-mode SDC's input budgets counted from the
 # 1,852 free registers alone, not all 4,794 (run top-eco-2). Shift paths are timed in func mode with the
 # port left free and only the scan flops' SE pins held high, which leaves the gates clocking.
+# The scan enable's own tree, which shift mode times as well, is left to the hold repairs of the other stages.
 set scan_enables [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == SE"]
 proc shift_case {value} {
     if {$value} {

@@ -7,14 +7,11 @@ source $::env(FLOW_DIR)/scripts/global_route.tcl
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $hold_margin
 
-# Shift paths with only the scan flops' SE pins held high
-# With the scan enable port held high, OpenSTA passes no clock edge through a clock gate whose SE pin is 1,
-# and the chains of the gated registers went untimed. The port is left free meanwhile.
-set scan_enables [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "name == SE"]
+# Shift paths, with the scan enable free as in shift mode
+# A port held high would pass no clock edge through a clock gate whose SE pin is 1 in OpenSTA, and leave the
+# chains of the gated registers untimed; free, it times them, the capture paths and its own tree.
 unset_case_analysis [get_ports scan_enable]
-set_case_analysis 1 $scan_enables
 repair_timing -hold -hold_margin $hold_margin
-unset_case_analysis $scan_enables
 set_case_analysis 0 [get_ports scan_enable]
 global_route -start_incremental
 detailed_placement
