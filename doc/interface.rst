@@ -710,9 +710,9 @@ The stamp is written with the slot's ``now`` in three cases only:
 - an enqueue finds the occupancy at zero, whatever its length and decision,
 - a configuration write of field 0 (occupancy) or field 2 (average), whatever the value.
 
-Every other commit keeps the stamp. That includes an enqueue that finds the entry occupied,
-a dequeue on an empty entry (clamped or of length zero) and a profile write (field 4). A
-configuration read never changes a stamp.
+Every other commit keeps the stamp, except where it cancels a scrub (`Scrub`_). That
+includes an enqueue that finds the entry occupied, a dequeue on an empty entry (clamped or
+of length zero) and a profile write (field 4). A configuration read never changes a stamp.
 
 Decay
 ~~~~~
@@ -779,16 +779,17 @@ can show while the idle slots keep up.
 An operation on the entry in the eight slots after a scrub does not see the scrub's stamp.
 It starts from the state as it was before the scrub, and a read returns that state. An
 event without an error that names the entry, or a state write without an error, also
-cancels the scrub: afterwards the entry holds what the operation leaves, as if there had
-been no scrub. After a profile write or a dequeue on an empty entry in those eight slots,
-the entry therefore keeps its stamp from before the scrub until the next round. A read
-commits nothing, so it leaves the scrub in place, and so do rejected events and operations
-with an error. An operation nine or more slots after the scrub starts from the scrubbed
-state. On a pipe that keeps the integration rule below, the halvings of an enqueue are the
-same either way, because both stamps give ``elapsed`` of 15 or more. On a pipe starved of idle
-slots for about 1,023 intervals they can differ across an interval end, where the old stamp
-wraps to an ``elapsed`` of 0 and the scrubbed one gives 15, and the rule above decides which
-one an operation sees.
+cancels the scrub, and the entry then holds what the operation leaves. When that commit
+keeps the stamp and leaves the occupancy at zero, it applies the scrub's rule itself, with
+the ``now`` of its own slot: if ``elapsed`` is 15 or more, it sets the stamp to
+(``now`` - 15) mod 1024. A profile write or a dequeue on an empty entry in those eight slots
+therefore leaves the entry refreshed, as the scrub would have. A read commits nothing, so it
+leaves the scrub in place, and so do rejected events and operations with an error. An
+operation nine or more slots after the scrub starts from the scrubbed state, and a decision
+made there before the cancelling commit is visible to it halves as the scrubbed stamp gives.
+On a pipe that keeps the integration rule below, every entry that stays empty is refreshed
+in each round, whether or not its scrub was cancelled, so an enqueue that finds its entry
+empty for 15 intervals or more always halves 15 times.
 
 Integration rule
 ~~~~~~~~~~~~~~~~
@@ -832,7 +833,9 @@ Where requests meet in the final revision
    * - a profile write or a dequeue on an empty entry, then an enqueue 1 or more slots later
      - the enqueue halves by the idle count since the stamp that both kept
    * - a scrub and an event or state write on the entry 1 to 8 slots later
-     - the operation cancels the scrub and acts on the state from before it
+     - the operation cancels the scrub and acts on the state from before it, and a commit
+       that keeps the stamp of an entry it leaves empty applies the scrub's rule in its own
+       slot
    * - a scrub and a state read of the entry 1 to 8 slots later
      - the read returns the state from before the scrub, and the scrub stays
    * - a scrub and an operation on the entry 9 or more slots later
