@@ -53,11 +53,14 @@ Placement and power
 -------------------
 
 The block is placed in R0. Its routing uses M1 to M7 and its power pins are M7 straps, to
-which the chip's grid connects from above. The static IR-drop budget of the block is 1.5%
-of the supply, half of the 3% budget, so the chip's grid down to the block's M7 pins must
-keep its own drop within the other 1.5%. Sign-off puts the base revision at 896.9 mW at TT,
-111.0 mW for each partition, and its static drop at 0.64% of VDD and 0.61% of VSS (run
-make-signoff-2).
+which the chip's grid connects from above. The block's static IR-drop budget, from its M7 pins to
+a partition's cells, is 3% of the supply on each rail. Since the drops of the two levels
+add, the top takes 1.5% from its pins to the partitions' pins and each partition 1.5% from
+its pins to its cells. Sign-off puts the base revision at 896.9 mW at TT and 111.0 mW for
+each partition. The top's own drop is 0.64% of VDD and 0.61% of VSS (run make-signoff-2),
+and a partition's cells sit a further 1.21% below its pins (run make-signoff-3), so the
+block's drop is about 1.85%. The chip's grid down to the block's M7 pins comes on top of
+that.
 
 All sixteen streams are on the south edge, pipe 0 at the west end, each pipe's 79 pins
 together in the order of the interface's pin list. The queue manager should sit south of
@@ -74,15 +77,16 @@ delay inside them.
 ``rst_n`` is synchronous and active low, sampled at every rising edge of ``clk``. It has a
 550 ps input budget. Because every pipe's ready is cleared from the first reset sample, the
 chip must deliver ``rst_n`` as a timed synchronous signal, not an asynchronous one. After
-``rst_n`` rises, the block needs about 300 cycles to sweep its memories before any pipe
-becomes ready.
+``rst_n`` rises, the block sweeps its memories, and ``event_ready`` is first high at the
+262nd edge after the first edge that samples ``rst_n`` high.
 
 Port budgets
 ------------
 
 Every port is registered inside the block. Stream inputs and ``decision_ready`` may arrive
 up to 400 ps after the clock edge at the block, and stream outputs are valid up to 450 ps
-after it. Reset and test pins have 550 ps both ways. These budgets count from the mean
+after it. Reset and test pins have 550 ps both ways, and ``scan_enable`` is timed with that budget
+against ``scan_clk`` in shift mode. These budgets count from the mean
 arrival of the clock at the block's registers, which the timing views give.
 
 Test

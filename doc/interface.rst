@@ -276,7 +276,7 @@ registers by sixteen steps, whatever the decision. One step is
 ``next = {r[0] ^ r[2] ^ r[3] ^ r[5], r[15:1]}``, which runs through all 65,535 nonzero
 values, and so do sixteen steps, since 16 and 65,535 have no common factor. Sixteen steps
 replace every bit, so successive draws share none. With one step, a draw below 512 would
-be followed by one below 1,024, and drops would come in runs. The registers reset to 0xACE1
+be followed by one below 256 about half the time, and drops would come in runs. The registers reset to 0xACE1
 (subscriber), 0x5EED (VLAN group) and 0xC0DE (port).
 
 Commits
@@ -361,8 +361,9 @@ before edge ``n + 2``, so no event of pipe ``p`` takes that slot. For ``p`` othe
 slot ``n + 1`` is open to pipe ``p`` as usual, and an event accepted there comes before the
 operation. The response takes the place in pipe 0's decision stream that an event of pipe 0
 accepted in slot ``n + 2`` would take, behind the decision of every pipe-0 event accepted
-before the packet. ``pipe0_event_ready`` is low from edge ``n`` until the response has
-taken that place, so only one packet is outstanding at a time. The response is at the pins
+before the packet. ``pipe0_event_ready`` is low at edges ``n + 1`` to ``n + 14``, so the
+next packet can be accepted at edge ``n + 15`` at the earliest, and only one packet is
+outstanding at a time. The response is at the pins
 within 16 cycles of the packet's acceptance when ``pipe0_decision_ready`` is high.
 
 As an example, take a read of partition 5 accepted at edge 100 while pipe 5 runs at full
@@ -411,8 +412,13 @@ entry count and a port curve index below 64.
 Wide values are read 16 bits at a time. Reading the low part of a value copies the whole
 value into one holding register of the partition, and reading a high part returns that
 register, so the parts always come from one moment even when events commit between the
-reads. The holding register is shared by state, curves and counters, so a high part is
-defined only when the last low part read was of the same value. It resets to zero.
+reads. It resets to zero. The rules are:
+
+- A read of state field 0 or 2 holds the whole entry, so fields 1 and 3 then return that
+  entry's parts.
+- When the last low part read was of its own kind (state, curve or counter), a high part
+  returns its bits of the value that it held, whichever entry, curve or counter it names.
+- After a low part of another kind, a high part's data is undefined.
 
 State fields
 ~~~~~~~~~~~~
@@ -477,7 +483,7 @@ Registers
      - subscriber draw
      - read, write
      - 0xACE1
-     - read: the register's value; write: seed
+     - read: the register's value; write: seed from write data[15:0]
    * - 0x03
      - VLAN group draw
      - read, write
@@ -510,12 +516,13 @@ Registers
      - 0
      - held bits [31:16] (the holding register's, whichever counter is named)
 
-A seed of zero is replaced by the register's reset value, because the register would
-stay at zero. Every other register number is an error.
+A seed whose data[15:0] is zero is replaced by the register's reset value, whatever the
+upper bits, because the register would stay at zero. Every other register number is an error.
 
 Counters are 32 bits wide and wrap. An event is counted in the slot order, so a read in
 slot ``s`` counts every event and operation in slots before ``s``. A clear leaves the
-counter at zero, and the clearing operation itself is not counted.
+counter at zero. A clear counts in counter 11 like any operation without an error, except
+a clear of counter 11 itself, which leaves it at zero.
 
 .. list-table::
    :header-rows: 1
@@ -561,8 +568,9 @@ before edge ``n + 1`` whose decisions had not been taken are lost, as is an outs
 configuration response. A single low sample is a full reset.
 
 After ``rst_n`` returns high, each partition writes default values into all its memories:
-zero state and curves that never drop (maximum and minimum all ones, slope zero). This
-takes about 300 cycles, during which every ``event_ready`` stays low. Registers, counters
+zero state and curves that never drop (maximum and minimum all ones, slope zero). Every
+``event_ready`` stays low meanwhile, and is first high at the 262nd edge after the first
+edge that samples ``rst_n`` high. Registers, counters
 and draws take their reset values. No port accepts a transfer while the logic behind it is
 in reset or sweeping. The first event offered when ``event_ready`` rises is accepted
 normally.
@@ -648,7 +656,7 @@ registered inside on both sides.
    * - ``decision_valid``, ``decision_data``
      - out
      - 1, 19
-     - decisions, 9 cycles after the event at ``event_valid``
+     - decisions: that of an event sampled at edge ``x`` is valid after edge ``x + 8``
    * - ``config_request_valid``, ``config_request_data``
      - in
      - 1, 51
@@ -661,9 +669,15 @@ registered inside on both sides.
 The top sends a configuration operation in the same cycle as the empty slot that it made
 on the partition's ``event_valid``, and the partition puts the operation into that slot.
 Its response leaves on ``config_response_valid`` in the cycle in which that slot's
-decision would have left on ``decision_valid``. ``intake_hold`` is 1 out of reset and
-falls when the sweep is done. A partition with ``intake_hold`` high ignores
-``event_valid`` and ``config_request_valid``.
+decision would have left on ``decision_valid``. Configuration requests come at least 15
+cycles apart, as the top sends them, and never in the same cycle as an event. A partition
+rejects an event of kind 2 at ``event_valid`` like one of kind 3.
+
+``intake_hold`` is 1 out of reset and is low from the 258th edge after the first edge that
+samples the partition's ``rst_n`` high, when the sweep is done. A partition with
+``intake_hold`` high ignores ``event_valid`` and ``config_request_valid``. After the first
+edge that samples ``rst_n`` low, ``decision_valid`` or ``config_response_valid`` can still
+be high for one cycle. From the next edge on, both are low until ``intake_hold`` falls.
 
 Final revision: idle decay
 --------------------------

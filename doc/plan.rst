@@ -258,11 +258,14 @@ base top as it leaves its clock ECO and goes through the shared ECO and the flav
 again with the final partition's views: it gains hold buffers and flavour changes only, and
 no cell of the base top moves.
 
-Shift paths are timed in the flow in func mode, with the scan enable port left free and the
-scan flops' SE pins held high. OpenSTA passes no clock edge through a clock gate whose SE is
-held at 1, so with the port held high the registers behind the gates lose their clock (1,147
-of the partition's 5,068 scan flops), and the shift-mode constraints' input budgets then
-count from the free registers alone. Sign-off times those registers in both modes.
+In shift mode ``scan_enable`` is data against ``scan_clk``, with the 550 ps budget of the
+test pins, so its tree to every scan flop, clock gate and partition has setup and hold
+checks. In func mode it is held at 0. The flow repairs hold in func mode and then once more
+with the scan enable port left free, which reaches the chains, the capture paths and the
+scan enable's tree. Holding the port at 1 instead would pass no clock edge through a clock
+gate whose SE is 1 in OpenSTA, and leave the registers behind the gates untimed (1,147 of
+the partition's 5,068 scan flops). The top's flavour passes time shift paths with the port
+free and the scan flops' SE pins held at 1.
 
 Scan
 ----
