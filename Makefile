@@ -5,9 +5,9 @@
 LEVEL ?= wred_partition
 REVISION ?= base
 # Each level's runs repeat exactly at its own thread count. The top, whose detailed routing is the longest
-# stage, takes ten of the machine's fifteen cores, which leaves room for a partition build beside it.
+# stage, takes twelve of the machine's fifteen cores.
 THREADS_wred_partition := 8
-THREADS_wred_top := 10
+THREADS_wred_top := 12
 THREADS ?= $(THREADS_$(LEVEL))
 # The count goes to the tools on their command lines and is not exported, so that a level built from
 # another level's target takes its own.

@@ -119,7 +119,7 @@ subscriber (`scripts/scrub_round.sh`, run scrub-round-1).
 
 `make place LEVEL=wred_top` builds the partition, its views and the placed top, and `make
 gds abstract` the routed partition and its views. Each level runs at its own thread count
-(8 for the partition, 10 for the top), on which its results repeat. `REVISION=final`
+(8 for the partition, 12 for the top), on which its results repeat. `REVISION=final`
 builds the final revision with idle decay from a copy of the sources with the patches in
 `eco/` applied (`scripts/final_sources.sh`), into `build/*_final`, in the base revision's
 outline; its top starts from the base top after the base top's flavour passes, loads the
