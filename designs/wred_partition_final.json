@@ -56,7 +56,7 @@
       "+test=registers",
       "+test=decay_hazard+decay_wrap",
       "+test=decay_idle",
-      "+test=decay_interval"
+      "+test=decay_interval+decay_cancel"
     ]
   },
   "spec": "doc/interface.rst",

@@ -6,7 +6,7 @@ against the requirements alone. Each finding below is a case that the first plan
 wrong, with the fix that the plan and the specification took and the test or run that
 covers it. R12 to R14 came from a second review of the plan, after the first full
 pass of both levels. R15 to R19 came from the review of the final revision's plan and
-close R10.
+close R10. R20 was found later in the final revision's scrub rule.
 Bench runs are named by their plusargs (``+test=NAME``) in the top-level testbench
 ``wred_tb``.
 
@@ -195,6 +195,24 @@ Bench runs are named by their plusargs (``+test=NAME``) in the top-level testben
        the banks (R12).
      - bench ``hazard`` in both revisions: one entry at distances 8, 9 and 10 at each
        level
+   * - R20
+     - Subscriber 489 empties in interval 0 and its scrub in interval 21 sets the stamp to 6.
+       The pipe stays busy until the next round, in interval 1,011, where a profile write three
+       slots after the entry's scrub cancels it and keeps stamp 6. An enqueue in interval
+       1,036 then finds an idle count of 6 and halves 6 times, not 15. With weight shift 15
+       the curve sees ``a`` = 63 instead of 0, the average reads 0x03FFB81 instead of
+       0x0001FFE, and a curve of minimum 1 and maximum 50 drops the enqueue, although the
+       pipe kept the integration rule.
+     - medium
+     - A commit that cancels a scrub and keeps the stamp of an entry that it leaves empty
+       applies the scrub's rule in its own slot: with an idle count of 15 or more it sets the
+       stamp to ``now`` - 15.
+     - final revision's bench ``decay_cancel`` (in the run ``decay_interval+decay_cancel``):
+       this case at the subscriber and the port level (where all 64 scrubs of the port in the
+       round are cancelled), once by profile writes and once by clamped dequeues, with the
+       decision, the average and the stamps read back against the model and the
+       specification's figures; ``decay_hazard``: stamps read after scrubs cancelled 1 to 8
+       slots later
 
 Found sound
 -----------
