@@ -9,13 +9,13 @@ wred_partition,cell_area_um2,3720.38
 wred_partition,core_area_um2,15447.8
 wred_partition,die_area_um2,16012.3
 wred_partition,excepted_endpoints,0
-wred_partition,exceptions,2
+wred_partition,exceptions,1
 wred_partition,hold_slack_ns,0.001762
 wred_partition,period_ns,1
 wred_partition,power_mw,110.99
 wred_partition,setup_slack_ns,0.023326
 wred_partition,synth_cells,22020
-wred_partition,timed_endpoints,21904
+wred_partition,timed_endpoints,26995
 wred_partition,wire_length_um,172334
 wred_partition_final,bench_config_response_cycles,15
 wred_partition_final,bench_cycles,5426
