@@ -247,19 +247,25 @@ block_gds:
 # Both levels of both revisions to GDS, then the sign-off runs and the project's own checks. Each sign-off run
 # starts as soon as its configuration and its partition's run are done, beside the builds and runs that
 # follow; the final revision's runs wait for the final top, whose build writes the final sources afresh.
-# A run whose verdict is not SIGNOFF PASS is listed in build/signoff/not_passed and stops no other run, since a
-# top's run needs its partition's run to have been made, not to have passed (its levels check then says so);
-# the target fails at the end if any run or check did. Each build runs one stage at a time (-j1), since two
-# stages of one level side by side would share its files.
+# Every run goes on whatever the verdict of the runs before it, since a top's run needs its partition's run to
+# have been made, not to have passed (its levels check then says so). signoff exits 0 on SIGNOFF OPEN, so at the
+# end each configuration's verdict is read from the last line of its log and from its report.json, and every
+# run without SIGNOFF PASS in both, or that did not run, is listed in build/signoff/not_passed and fails the
+# target, as any failed build or own check does. Each build runs one stage at a time (-j1), since two stages of
+# one level side by side would share its files.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_CONFIGS := wred_partition wred_top wred_partition_final wred_top_final
 .PHONY: built-partition built-top built-partition-final built-top-final own-checks-base own-checks-final \
 	$(addprefix signoff-,$(SIGNOFF_CONFIGS))
 signoff:
-	mkdir -p build/signoff && rm -f build/signoff/not_passed; \
+	mkdir -p build/signoff && rm -f build/signoff/not_passed $(SIGNOFF_CONFIGS:%=build/signoff/%.log); \
 	failed=0; \
 	$(MAKE) -k -j 4 $(addprefix signoff-,$(SIGNOFF_CONFIGS)) || failed=1; \
 	$(MAKE) -k -j 2 own-checks-base own-checks-final || failed=1; \
+	for name in $(SIGNOFF_CONFIGS); do \
+		scripts/signoff_verdict.sh $$name build/signoff/$$name.log build/signoff/$$name/report.json \
+			|| echo $$name >> build/signoff/not_passed; \
+	done; \
 	if [ -s build/signoff/not_passed ]; then echo "sign-off runs without SIGNOFF PASS:" $$(cat build/signoff/not_passed); \
 		failed=1; fi; \
 	exit $$failed
@@ -279,9 +285,12 @@ signoff-wred_partition: built-partition
 signoff-wred_top: built-top signoff-wred_partition
 signoff-wred_partition_final: built-top-final
 signoff-wred_top_final: built-top-final signoff-wred_partition_final
+# A run that exits with an error gets a last line of its own, so that it cannot read as passed.
 $(addprefix signoff-,$(SIGNOFF_CONFIGS)):
+	mkdir -p build/signoff
 	signoff run signoff/$(@:signoff-%=%).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(@:signoff-%=%) \
-		|| echo $(@:signoff-%=%) >> build/signoff/not_passed
+		> build/signoff/$(@:signoff-%=%).log 2>&1 || echo "signoff exit status $$?" >> build/signoff/$(@:signoff-%=%).log
+	grep -E '^(FAIL|ERROR|OPEN) |^SIGNOFF|^signoff exit' build/signoff/$(@:signoff-%=%).log || true
 
 own-checks-base:
 	$(MAKE) own-checks

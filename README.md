@@ -138,9 +138,11 @@ in `build/handoff/base` and `build/handoff/final`.
 four configurations (each as soon as its configuration and its partition's run are done,
 `SIGNOFF_JOBS` threads each, 4 unless given), and then the project's own checks on each
 revision (`scripts/signoff.mk`: scan shift simulation through every chain, four-state
-simulation, flat timing across the hierarchy, and the targets table). A run without `SIGNOFF
-PASS` is listed in `build/signoff/not_passed` and the runs after it go on; the target fails
-at the end. Runs make-signoff-1 and make-signoff-2 took 69 and 66 minutes with
+simulation, flat timing across the hierarchy, and the targets table). Every run goes on whatever
+the verdicts before it. Since `signoff` exits 0 on `SIGNOFF OPEN`, each run's verdict is then
+read from the last line of its log (`build/signoff/NAME.log`) and from its `report.json`
+(`scripts/signoff_verdict.sh`); a run without `SIGNOFF PASS` in both, or one that did not run,
+is listed in `build/signoff/not_passed`, and the target fails. Runs make-signoff-1 and make-signoff-2 took 69 and 66 minutes with
 `SIGNOFF_JOBS=7` and every build up to date; make-signoff-3 took 4 h 16 min from an empty
 build folder with `SIGNOFF_JOBS=4` on 15 cores, 2 h 35 min of it the base top's build.
 `scripts/hold_buffers.tcl` counts a database's hold buffers by the pins that they serve, and
