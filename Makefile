@@ -300,7 +300,8 @@ own-checks-final:
 
 -include scripts/signoff.mk
 
-# Hand-off views of both levels of both revisions
+# Hand-off views of both levels of both revisions. The constraints are those of make signoff's runs, which must
+# have judged the same databases.
 handoff:
 	$(MAKE) gds abstract LEVEL=wred_partition
 	$(MAKE) gds abstract LEVEL=wred_top

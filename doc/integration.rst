@@ -29,10 +29,24 @@ paths inside a partition, and a flat run needs both netlists.
      - ``LEVEL.v``
    * - parasitics, for every corner, since the kit has one set of extraction rules
      - ``LEVEL.spef``
-   * - constraints by mode
-     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+   * - constraints by mode and corner, as sign-off read them
+     - ``LEVEL_MODE_CORNER.sdc`` (``func`` and ``shift``; ``slow``, ``typical`` and ``fast``)
    * - pin list
      - ``LEVEL_pins.csv`` (name, direction, edge, layer, position)
+
+The constraints are the ones that sign-off judged. Port budgets count from the mean clock
+arrival at the block's registers (Port budgets, below), and each SDC names one register near
+that mean as the reference pin of every port delay. Sign-off reads the SDC in one session for
+each corner and takes the register nearest the mean at that corner, so the reference can
+differ between corners. The files are the ones that ``signoff run``
+writes for each mode and corner in its run of ``make signoff``, and ``make handoff`` takes
+them only from a run of the same database and constraint files. Use the file of the corner
+being timed. The flow's own ``7_final_MODE.sdc`` comes from one session with both corners
+loaded, in which a single register serves both, and it is not handed off.
+
+These files are in ns and fF, as their first line (``set_units``) declares, while the kit's
+Liberty is in ps. OpenSTA and OpenROAD only check ``set_units`` against the libraries, so
+give ``set_cmd_units -time ns -capacitance fF`` before ``read_sdc``.
 
 Each revision (base, and final with idle decay) has its own set. The outlines and pins of
 the two revisions are the same, and the top's own cells stand in the same places (the final

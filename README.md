@@ -131,8 +131,10 @@ by the shared ECO, which buffers what is still missed with a hold margin and rer
 last by the flavour passes once more (`eco_trim`), which change no wire (doc/plan.rst,
 Clocks and modes). Results go to
 `build/`, which is best a link to a folder outside the checkout. `make handoff` collects
-GDS, LEF, Liberty, netlist, SPEF, SDC by mode and pin list of both levels of both revisions
-in `build/handoff/base` and `build/handoff/final`.
+GDS, LEF, Liberty, netlist, SPEF, SDC by mode and corner and pin list of both levels of both
+revisions in `build/handoff/base` and `build/handoff/final`. Its SDCs are those that `signoff`
+read in the runs of `make signoff` on the same databases, one for each mode and corner, since
+each corner has its own reference register (doc/integration.rst, Views).
 
 `make signoff` builds both levels of both revisions to GDS, runs `signoff` in full on the
 four configurations (each as soon as its configuration and its partition's run are done,
