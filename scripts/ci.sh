@@ -22,11 +22,6 @@ record() {
     fi
 }
 
-# Cores per sign-off run
-# Four runs share the machine with the flow's four threads. Mutants of the final revision are the longest part.
-jobs=$(( $(nproc) / 4 ))
-[ "$jobs" -ge 1 ] || jobs=1
-
 # Final revision's sources
 # Written once here. Each make run with REVISION=final writes build/final_src afresh, and its sign-off runs
 # read that folder beside the flow, so the flow below is given SOURCES= to leave it be.
@@ -34,10 +29,16 @@ scripts/final_sources.sh build/final_src > "$out/final_sources.log" 2>&1
 record final_sources $?
 
 # Sources of both levels of both revisions, side by side with the flow
+# Each run gets cores in fifteenths of the machine, after its CPU time. The final revision's benches run about
+# twice as long as the base's, so its mutants take the longest, and the top's draw takes longer than the
+# partition's.
 sources="lock,design,bench,mutants,coverage"
 pids=()
 names=()
-for config in wred_partition_final wred_top_final wred_partition wred_top; do
+for config in wred_partition_final:4 wred_top_final:4 wred_top:3 wred_partition:2; do
+    jobs=$(( $(nproc) * ${config#*:} / 15 ))
+    [ "$jobs" -ge 1 ] || jobs=1
+    config=${config%:*}
     signoff run signoff/$config.toml --only "$sources" --out "$out/sources_$config" -j "$jobs" \
         > "$out/sources_$config.log" 2>&1 &
     pids+=($!)
