@@ -109,13 +109,15 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs `signoff` on the sources of both levels (lock, design, bench, mutants, coverage),
-takes the partition through global placement (failing on an unconstrained endpoint, a
-constraint that matches nothing, an illegal macro or an unconnected supply), runs
-`signoff --early` on the placed partition and on the top's netlist, holds the placed
+It runs `signoff` on the sources of both levels of both revisions (lock, design, bench,
+mutants, coverage), takes the base and the final partition through global placement
+(failing on an unconstrained endpoint, a constraint that matches nothing, an illegal macro
+or an unconnected supply), runs `signoff --early` on each placed partition and on each
+revision's top netlist, synthesized on its partition's placed views, holds the placed base
 partition to the floorplan and scan targets, and runs the final revision's intake alone at
 512, 1,024, 1,536 and 2,048 subscribers to check that each round of scrubs reaches every
-subscriber (`scripts/scrub_round.sh`, run scrub-round-1).
+subscriber (`scripts/scrub_round.sh`, run scrub-round-1). The final revision's sources are
+written once into `build/final_src`, which its configurations read.
 
 `make place LEVEL=wred_top` builds the partition, its views and the placed top, and `make
 gds abstract` the routed partition and its views. Each level runs at its own thread count
@@ -152,12 +154,24 @@ build folder with `SIGNOFF_JOBS=4` on 15 cores, 2 h 35 min of it the base top's 
 
 ## Open
 
+- CI misses its aim of about 20 minutes, or is not shown to meet it. Its clean run on commit
+  4cc138f passed all 15 checks in 4,779 s (80 minutes with the package installs) on four cores
+  of a machine shared with a layout run, 227 CPU minutes in all. The final revision's sources
+  runs are the longest part: mutants took 3,718 s for the final partition and 4,775 s for the
+  final top there, since the final bench's runs take 72 to 74 s against the 40 s that keeps
+  mutants quick. Measured alone, the base partition's sources run takes 24 CPU minutes and the
+  base top's 41, against about 60 for the final partition's, which puts CI near 20 minutes on
+  the 15 cores that CI has (an estimate; no run on 15 cores was made). A longer final bench
+  makes the final levels' mutants longer still.
 - The flow's own timing reports still read the port budgets from another register than
   sign-off does (doc/plan.rst, Clocks and modes): its multi-corner sessions pick the
   register nearest the mean at every corner at once. The top's clock ECO measures the
   difference and keeps it as margin; the final stage's reports (`7_timing_*.rpt`) do not,
   and read a few ps away from sign-off (+6.0 ps setup and +2.7 ps hold in func mode against
-  sign-off's +5.7 ps and +1.9 ps, runs top-route-6 and make-signoff-2).
+  sign-off's +5.7 ps and +1.9 ps, runs top-route-6 and make-signoff-2). The hand-off's
+  SDCs are sign-off's own, one for each mode and corner, not the flow's (doc/integration.rst,
+  Views); `make handoff` on the top has not been run with them, since no routed top stood
+  beside a sign-off run of it in this build folder.
 - The flow's shift-mode session counted its input budgets from 1,852 registers where
   sign-off counts all 4,794, because OpenSTA passes no clock through a clock gate whose SE
   is held at 1. The flow now times shift paths in func mode with only the scan flops' SE
