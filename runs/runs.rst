@@ -443,3 +443,41 @@ reach the stage that measures them.
      - 0
      - clean
      - 439.78 x 360.72 um
+   * - `route-5 <scan-enable-1.rst>`_
+     - ``wred_partition``
+     - GDS and views on the constraints that time ``scan_enable`` in shift mode (commit 86443d2)
+     - +14.2 (flow's extraction)
+     - 0
+     - +1.9 (flow's extraction)
+     - 0
+     - 0 router violations
+     - 95.04 x 168.48 um, 46% utilization (flow's design area)
+   * - `signoff-5 <scan-enable-1.rst>`_
+     - ``wred_partition``
+     - ``signoff run`` on route-5: 28 passed, record failed on the constraints' new figures
+       (timed endpoints, exceptions), renewed by ``--record``
+     - +14.2
+     - 0
+     - +1.9
+     - 0
+     - clean
+     - 95.04 x 168.48 um, 46.02% utilization
+   * - `final-4 <scan-enable-1.rst>`_
+     - ``wred_partition`` final revision
+     - GDS and views on the mended RTL (commit ef7f02c) and the new constraints
+     - +13.5 (flow's extraction)
+     - 0
+     - +2.5 (flow's extraction), +0.6 in shift mode
+     - 0
+     - 0 router violations
+     - 95.04 x 168.48 um, 50% utilization (flow's design area)
+   * - `top-route-7 <scan-enable-1.rst>`_
+     - ``wred_top``
+     - the base top on the new constraints at 12 threads: detailed routing and the clock-sink
+       ECO done, stopped in the clock balance when the session ended
+     -
+     -
+     -
+     -
+     -
+     - 439.78 x 360.72 um
