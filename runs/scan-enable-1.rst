@@ -38,7 +38,8 @@ Runs
   on the pending list) and failed on ``record``, whose figures the mend and the constraints
   moved: 26,309 synthesized cells against 25,709, cell area 4,327.4 um2 against 4,233.3,
   30,663 timed endpoints against 24,670, one exception against two, and 218,720 um of wire
-  against 213,460. A run of the checks behind them with ``--record`` followed. Setup
+  against 213,460. ``signoff run --only size,placement,routing,constrained,exceptions,record --record`` renewed
+  them (5 checks passed). Setup
   +13.5 ps at SS, hold +0.3 ps at FF (shift mode; +7,525.8 ps setup there), IR drop 1.21%,
   110.47 mW, mutants 29 of 30, coverage 100% of lines and 99.5% of branches, bench, gate
   simulation, equivalence, routing, DRC and LVS pass.

@@ -22,8 +22,8 @@ itself (commit ef7f02c), so every level is being rebuilt (run scan-enable-1). At
 base partition is rebuilt and judged by `signoff run` (run signoff-5): every check passes,
 `record` once its figures were renewed for the new constraints (setup +14.2 ps, hold +1.9 ps,
 `scan_enable` met in shift mode). The final partition on the mended RTL (run final-4) stands at
-50% utilization against 48%, and its judgement (run final-signoff-1) fails only `record`, on the figures that the mend and
-the constraints moved, and is open on utilization (49.95%); setup +13.5 ps, hold +0.3 ps. The base
+50% utilization against 48%, and its judgement (run final-signoff-1) failed only `record`, on the figures that the mend and
+the constraints moved, renewed since, and is open on utilization (49.95%); setup +13.5 ps, hold +0.3 ps. The base
 top and the final top have not been rebuilt on the new constraints and the mended partition,
 and no `make signoff` has run at the head. Their last sign-off was on the earlier constraints:
 `SIGNOFF PASS wred_top` (runs make-signoff-3 to -5, setup +5.7 ps, hold +0.7 ps) and `SIGNOFF
