@@ -59,7 +59,7 @@ BLOCK_STAMP :=
 BLOCK_GDS_STAMP :=
 endif
 
-.PHONY: final_sources handoff all synth floorplan scan pdn global_place place cts global_route route eco eco_hold eco_clock_sinks eco_clock eco_trim final gds abstract placed_views block block_gds signoff check_floorplan check_floorplan_ci ci clean
+.PHONY: final_sources handoff all synth floorplan scan pdn global_place place cts global_route route eco eco_hold eco_scan_enable eco_clock_sinks eco_clock eco_trim final gds abstract placed_views block block_gds signoff check_floorplan check_floorplan_ci ci clean
 
 all: gds
 
@@ -149,12 +149,22 @@ eco_hold: eco
 		$(FLOW_DIR)/scripts/wred_top/view_hold.tcl $(ECO_EXTRACT) $(FLOW_DIR)/scripts/wred_top/eco_final_hold.tcl -- \
 		sh -c 'ECO_INPUT=6_eco ECO_OUTPUT=6_4_hold_input $(OPENROAD) $(FLOW_DIR)/scripts/wred_top/eco_extract.tcl && \
 			$(OPENROAD) $(FLOW_DIR)/scripts/wred_top/eco_final_hold.tcl'
-TRIM_AFTER := eco_hold
-TRIM_INPUT := 6_4_hold
+SCAN_ENABLE_AFTER := eco_hold
+SCAN_ENABLE_INPUT := 6_4_hold
 else
-TRIM_AFTER := eco
-TRIM_INPUT := 6_eco
+SCAN_ENABLE_AFTER := eco
+SCAN_ENABLE_INPUT := 6_eco
 endif
+
+# The scan enable's hold in shift mode, on the shift-mode constraints, by delay buffers at its port
+# (flow/scripts/wred_top/eco_scan_enable.tcl); the flavour passes follow it.
+eco_scan_enable: $(SCAN_ENABLE_AFTER)
+	$(STAGE) $(B)/6_5_scan_enable.stamp $(B)/logs/6_5_scan_enable.log $(B)/$(SCAN_ENABLE_INPUT).stamp \
+		$(OPEN) $(SDC) $(ECO_EXTRACT) $(FLOW_DIR)/scripts/wred_top/eco_scan_enable.tcl -- \
+		sh -c 'ECO_INPUT=$(SCAN_ENABLE_INPUT) ECO_OUTPUT=6_5_scan_enable_input $(OPENROAD) $(FLOW_DIR)/scripts/wred_top/eco_extract.tcl && \
+			$(OPENROAD) $(FLOW_DIR)/scripts/wred_top/eco_scan_enable.tcl'
+TRIM_AFTER := eco_scan_enable
+TRIM_INPUT := 6_5_scan_enable
 
 # The shared ECO's reroute moves every wire, so the clock ECO's flavour passes run once more on its result,
 # and change no wire.
