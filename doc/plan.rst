@@ -232,8 +232,9 @@ shared ECO's setup repair win back; moves that leave setup missed are undone, la
 Setup and hold misses are then mended the same way, a data path cell first, then the launch
 register or its clock a flavour slower, or the capture register or its clock the other way,
 with the spread allowed up to 46 ps. The shared ECO then buffers what is still missed and
-reroutes the top, and since that reroute moves every wire, the flavour passes run once more
-on its result (stage 6_3), changing no wire.
+reroutes the top. The scan enable's own ECO follows (stage 6_5, below), and since the
+reroutes move every wire, the flavour passes run once more on its result (stage 6_3),
+changing no wire.
 
 The SDC's port budgets count from the clock of one register, the one nearest the mean at
 every loaded corner at once. The flow's sessions load every corner, while sign-off loads one
@@ -266,6 +267,18 @@ scan enable's tree. Holding the port at 1 instead would pass no clock edge throu
 gate whose SE is 1 in OpenSTA, and leave the registers behind the gates untimed (1,147 of
 the partition's 5,068 scan flops). The top's flavour passes time shift paths with the port
 free and the scan flops' SE pins held at 1.
+
+At the top, the flow's repair with the port free times the enable against core_clk and the
+capture constraints' reference register, not against ``scan_clk`` from the shift-mode
+constraints' own, and the flavour passes hold the SE pins at 1, so neither covers the
+enable's hold: the base top of make-signoff-6 missed it by 2.7 ps at SS, at a flop in clock
+region middle_0 whose clock comes 71 ps after the mean. Stage 6_5
+(``flow/scripts/wred_top/eco_scan_enable.tcl``) reads the shift-mode constraints on the
+extracted routed top and, while the enable's hold through the pin that the port drives is
+under 10 ps at any loaded corner, puts a delay buffer between the port and that pin, so that
+every path from the enable gains the same delay against several nanoseconds of setup. The
+final top starts from the base top after its flavour passes, so it holds the same buffer at
+the same site; its own 6_5 stage adds one only if its wiring calls for it.
 
 Scan
 ----

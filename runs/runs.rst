@@ -481,3 +481,43 @@ reach the stage that measures them.
      -
      -
      - 439.78 x 360.72 um
+   * - `make-signoff-6 <make-signoff-6.rst>`_
+     - all
+     - ``make signoff`` at commit b95db20 from an empty build folder: base partition PASS,
+       base top FAIL on shift-mode hold from ``scan_enable`` (-2.7 ps at SS) and on record;
+       stopped before the final top
+     - +5.4 (top, flow)
+     - 0
+     - -2.7 (top, shift, SS)
+     - 0
+     - clean
+     - 439.78 x 360.72 um
+   * - `final-signoff-2 <make-signoff-6.rst>`_
+     - ``wred_partition`` final revision
+     - ``signoff run`` on final-5 (final-4 repeated): OPEN on utilization only, record passes
+     - +13.5
+     - 0
+     - +0.3
+     - 0
+     - clean
+     - 95.04 x 168.48 um, 49.95% utilization
+   * - `top-scan-enable-1 <make-signoff-6.rst>`_
+     - ``wred_top``
+     - stage 6_5 (commit 3f4f954): one delay buffer at ``scan_enable``'s port, then flavour
+       passes, final stage and GDS
+     - +5.4 (flow's extraction)
+     - 0
+     - +3.2 (flow), +2.1 in shift mode
+     - 0
+     - 0 router violations
+     - 439.78 x 360.72 um
+   * - `top-signoff-7 <make-signoff-6.rst>`_
+     - ``wred_top``
+     - ``signoff run`` on top-scan-enable-1: SIGNOFF PASS, record renewed for the constraints
+       (timed endpoints, exceptions)
+     - +5.9
+     - 0
+     - +4.4 (FF), +3.5 (FF, shift)
+     - 0
+     - clean
+     - 439.78 x 360.72 um

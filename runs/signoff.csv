@@ -45,13 +45,13 @@ wred_top,cell_area_um2,3177.13
 wred_top,core_area_um2,157773
 wred_top,die_area_um2,158636
 wred_top,excepted_endpoints,0
-wred_top,exceptions,5
+wred_top,exceptions,4
 wred_top,hold_slack_ns,0.001271
 wred_top,period_ns,1
 wred_top,power_mw,896.924
 wred_top,setup_slack_ns,0.00446
 wred_top,synth_cells,10724
-wred_top,timed_endpoints,21626
+wred_top,timed_endpoints,26581
 wred_top,wire_length_um,279425
 wred_top_final,bench_config_response_cycles,15
 wred_top_final,bench_cycles,5426
