@@ -174,8 +174,10 @@ Bench runs are named by their plusargs (``+test=NAME``) in the top-level testben
        an old stamp, one slot before an enqueue, gets the full shift computed a cycle
        ahead, off the commit loop.
      - final revision's bench ``decay_hazard``: a profile write or a clamped dequeue on an
-       entry empty for 6 intervals, then an enqueue 1 to 10 slots later; ``decay_idle``:
-       the same 100 intervals after the entry emptied (15 halvings)
+       entry empty for 6 intervals, then an enqueue 1 to 10 slots later; a dequeue on an
+       entry that emptied 1 to 10 slots before, in the interval after it, then an enqueue in
+       the next slot (one halving); ``decay_idle``: the same 100 intervals after the entry
+       emptied (15 halvings)
    * - R18
      - An enqueue three slots before an interval end decays by 5 at P2 and stamps 46 at
        P8, so the entry is halved 9 times in 10 idle intervals.
