@@ -636,41 +636,63 @@ size before the scan swap.
      - growth
    * - cells
      - 22,020
-     - 25,709
-     - 16.8%
+     - 25,526
+     - 15.9%
    * - flops
      - 5,068
-     - 5,714
-     - 646
+     - 5,534
+     - 466
    * - area (um2)
      - 2,951
-     - 3,434
-     - 16.4%
+     - 3,384
+     - 14.7%
 
-With flops at their scan size the final revision takes 3,851 um2 against the base's 3,321.
+With flops at their scan size the final revision takes 3,787 um2 against the base's 3,321.
 The earlier version of the decay, which carried the stamp in every copy of the word that
 forwarding keeps, ``now`` in every stage and a 0-to-15 shifter at the forward select, took
 26,494 cells, 5,940 flops and about 3,990 um2.
 
 Most of the growth that remains is the stamp itself: 160 port flops with their 16-way read
-select, 10 bits in each bank write-back and bypass register, and the read word's stamp from
-P2 to the loop at every level, which a commit that keeps the stamp writes back. The banks can
-mask a write bit by bit, but a read in the same edge as a write to its row is undefined, and
-the read in that edge must see the kept stamp, so the stamp is written whole. The interval
-and scrub counters and the three 0-to-15 shifters of the read path take most of the rest. The
-scrub that writes although it is cancelled costs about 15 um2, mostly the two compares of the
-read word's stamp at P7 in each engine, and six flops.
+select, 10 bits in each bank write-back register and in the stamp that each bank bypass holds,
+and the read word's stamp from P2 to the loop at every level, which a commit that keeps the
+stamp writes back. The banks can mask a write bit by bit, but a read in the same edge as a
+write to its row is undefined, and the read in that edge must see the kept stamp, so the stamp
+is written whole. The interval and scrub counters and the three 0-to-15 shifters of the read
+path take most of the rest. The scrub that writes although it is cancelled costs about 15 um2,
+mostly the two compares of the read word's stamp at P7 in each engine, and six flops. The
+refresh by a commit that cancels a scrub (see Scrub above) costs 51 flops and about 66 um2: the
+cancel flags from the intake to P7, a third bit of stamp relation through the commit history,
+and one more source in the stamp select and in the averages at the forward select and the loop.
+
+Three changes in the final revision's RTL take back more than that, with the same words read
+in the same slots:
+
+- The port store registers its 4-bit read key at P1 and reads its flops after that edge, so
+  the read already sees the P9 write of the same edge. The 62-bit captured word and the 62-bit
+  bypass word go, for four key flops.
+- Each bank bypass takes the word written from the level engine's commit history, whose entry
+  two slots back is that word, and holds only its 10-bit stamp, which the history does not
+  keep. Two select flops, cleared by the sweep, pick the history word, the bank's or zero. At
+  the subscriber and VLAN group levels the 64-bit bypass word and its select give way to the
+  stamp and the two selects.
+- The twelve event counters increment through a run of ones found from the count alone, in
+  8-bit blocks, so that the late increment passes one gate and the exclusive-or, in place of a
+  32-bit adder for each.
+
+Together they remove 231 flops and about 116 um2 (3,500 um2 before them, with the refresh).
 
 The floorplan allows for 8%. The base revision routed at 46.0% of the frozen outline (run
 route-4), and each 100 um2 of synthesized area costs about 0.75 points when routed, so the
 final revision needs about 3,550 um2 or less at scan size to stay at or below 48%. At that
-rate the 3,851 um2 above land near 50.0%, so the final revision still misses its limit. Routed,
-it stood at 50.2% (run final-2). The final revision's flow then gave the partition a lighter
-clock tree (``eco/flow.patch``: no dummy loads at the leaves, leaves of up to 20 sinks within
-60 um, BUFx12 only at the root), 225 um2 of clock buffers before, which took it to 49.3%
-routed with every clock check of the base tree met (run final-3). The base revision keeps its
-own tree, since a change to its flow rebuilds both signed-off levels; on the base partition's
-checkpoint the same tree gave 45.3% at global route against 46.0%.
+rate the 3,787 um2 above land near 49.5%, so the final revision still misses its limit. The
+final revision's flow gives the partition a lighter clock tree (``eco/flow.patch``: no dummy
+loads at the leaves, leaves of up to 20 sinks within 60 um, BUFx12 only at the root), which
+took 225 um2 of clock buffers off an earlier version of the revision with every clock check
+of the base tree met (run final-3). The base revision keeps its own tree, since a change to
+its flow rebuilds both signed-off levels; on the base partition's checkpoint the same tree
+gave 45.3% at global route against 46.0%. The refresh by a cancelling commit took the
+routed partition from 49.3% to 49.95% (runs final-4 and final-signoff-2), and the three changes
+above to 48.92% (runs final-6 and final-signoff-3), still above the limit.
 
 Final revision verification
 ---------------------------
@@ -728,17 +750,19 @@ Sign-off accepts at most twelve runs, so some tests share a run, with a reset be
      - pairs of events on one empty entry across an interval end at distances 1 to 10;
        enqueues in the last ten slots before an interval end and the first ten after it;
        a profile write or a clamped dequeue on an entry empty for 6 intervals, then an
-       enqueue 1 to 10 slots later; enqueues 1 to 10 slots after the scrub of their
-       entries, aged 5 and 20 intervals; clamped dequeues, profile writes and stamp reads 1
-       to 10 slots after a scrub that restamps
+       enqueue 1 to 10 slots later; a dequeue on an entry that emptied 1 to 10 slots before,
+       in the next interval, then an enqueue in the slot after it; enqueues 1 to 10 slots
+       after the scrub of their entries, aged 5 and 20 intervals; clamped dequeues, profile
+       writes and stamp reads 1 to 10 slots after a scrub that restamps
      - R15, R17, R18
    * - ``decay_wrap`` (in the run ``decay_hazard+decay_wrap``)
      - on seven pipes starved of idle slots, entries stamped 1,023 intervals before their
        scrub in one of the last four slots of an interval; the scrub cancelled 1, 3, 5 or 8
        slots later by a clamped dequeue, an enqueue or a profile write at the subscriber or
        the port level; stamp reads between the scrub and the cancelling commit; decisions
-       before the scrub's commit shows, while only it shows and once the cancelling commit
-       shows; stamp and average reads afterwards. The cancelling commits and the decisions
+       before the scrub's commit shows, while only it shows (at the VLAN group level too, where
+       the cancel comes 3 to 8 slots after the scrub) and once the cancelling commit shows;
+       stamp and average reads afterwards. The cancelling commits and the decisions
        fall in the interval after the scrub's, where the stamp from before the scrub gives no
        halving and the scrubbed one 15
      - R10, R15, R19

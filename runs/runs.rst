@@ -521,3 +521,31 @@ reach the stage that measures them.
      - 0
      - clean
      - 439.78 x 360.72 um
+   * - `final-6 <final-6.rst>`_
+     - ``wred_partition`` final revision
+     - GDS and views on the RTL reworked for area (commit a9a8061)
+     - +24.6 (flow's extraction)
+     - 0
+     - +1.3 (flow's extraction), +1.3 in shift mode
+     - 0
+     - 0 router violations
+     - 95.04 x 168.48 um, 7,557 um2 (flow's design area)
+   * - `final-signoff-3 <final-6.rst>`_
+     - ``wred_partition`` final revision
+     - ``signoff run`` on final-6: open on utilization (48.92%), record renewed (final-record-3)
+     - +24.6
+     - 0
+     - +1.3
+     - 0
+     - clean
+     - 95.04 x 168.48 um, 48.92% utilization
+   * - `top-final-signoff-5 <final-6.rst>`_
+     - ``wred_top`` final revision
+     - ``signoff run`` on top-final-route-8 (final-5's views): routing fails on one corner
+       spacing on M3; stopped in DRC once the partition was reworked
+     -
+     -
+     -
+     -
+     - 1 corner-spacing violation
+     - 439.78 x 360.72 um

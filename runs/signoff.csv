@@ -23,7 +23,7 @@ wred_partition_final,bench_events_per_kcycle,1000
 wred_partition_final,bench_max_latency_cycles,13
 wred_partition_final,bench_window_end_ns,4650
 wred_partition_final,bench_window_start_ns,2650
-wred_partition_final,cell_area_um2,4327.42
+wred_partition_final,cell_area_um2,4168.87
 wred_partition_final,core_area_um2,15447.8
 wred_partition_final,die_area_um2,16012.3
 wred_partition_final,excepted_endpoints,0
@@ -32,9 +32,9 @@ wred_partition_final,hold_slack_ns,0.004014
 wred_partition_final,period_ns,1
 wred_partition_final,power_mw,110.288
 wred_partition_final,setup_slack_ns,0.016054
-wred_partition_final,synth_cells,26309
-wred_partition_final,timed_endpoints,30663
-wred_partition_final,wire_length_um,218721
+wred_partition_final,synth_cells,25526
+wred_partition_final,timed_endpoints,29508
+wred_partition_final,wire_length_um,210101
 wred_top,bench_config_response_cycles,15
 wred_top,bench_cycles,4134
 wred_top,bench_events_per_kcycle,1000
