@@ -63,11 +63,11 @@ wred_top_final,cell_area_um2,3185.07
 wred_top_final,core_area_um2,157773
 wred_top_final,die_area_um2,158636
 wred_top_final,excepted_endpoints,0
-wred_top_final,exceptions,5
+wred_top_final,exceptions,4
 wred_top_final,hold_slack_ns,0.002407
 wred_top_final,period_ns,1
 wred_top_final,power_mw,891.323
 wred_top_final,setup_slack_ns,0.004306
 wred_top_final,synth_cells,10724
-wred_top_final,timed_endpoints,21626
+wred_top_final,timed_endpoints,26581
 wred_top_final,wire_length_um,279508

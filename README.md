@@ -188,17 +188,22 @@ build folder with `SIGNOFF_JOBS=4` on 15 cores, 2 h 35 min of it the base top's 
   itself, given guides for the changed nets alone, stopped with DRT-1231 on scan-enable pins
   that no change touched, on wiring read back through DEF (top-final-route-4 and -5) and on
   wiring of its own (the first version of the hold pass, top-final-route-6). Only the final
-  top's first stage still uses `eco_route.tcl`, for the 90 nets at the final partition's grown
-  obstructions; the ECO after it routes them afresh. On the base top's ECO it was slower than
+  top's first stage still uses `eco_route.tcl`, for the top nets in bands where the final
+  partition's obstructions grew; the ECO after it routes them afresh only when it repairs
+  something. When it repairs nothing, the first stage's wiring stands: top-final-signoff-5
+  found one corner-spacing violation on M3 in such a final top (top-final-route-8, on final-5's
+  views), which the router had not reported. On final-6's views no top net lies in those
+  bands. On the base top's ECO it was slower than
   the router as well (run eco-route-2).
-- The final revision's partition stands at 50% utilization against 48% (run final-4, design
-  area 7,716 um2; 49.3% in final-3 before the scrub mend, which added 600 cells) after four
-  attempts (runs final-1, final-2 and final-3, and the base's own reduction in route-4). The
-  decay costs about 620 um2 of cells against the 270 budgeted, and 48% needs about 300 um2
-  less. Its sign-off is OPEN on that goal alone (runs make-signoff-3 to -5 and
-  final-signoff-1). The final
-  revision's hand-off views are therefore not signed off. Besides the RTL (the stamp carried
-  past the third pipeline stage, about 270 flops, and 160 port stamp flops; doc/plan.rst,
+- The final revision's partition stands at 48.92% utilization against 48% (run
+  final-signoff-3, design area 7,557 um2) after five attempts (runs final-1, final-2, final-3
+  and final-6, and the base's own reduction in route-4); final-6 reworked the port store, the
+  bank bypass and the event counters for area after the mend of the cancelled scrub's refresh
+  had taken it from 49.3% to 49.95% (doc/plan.rst, Final revision, Cells). The decay costs 466
+  um2 of cells at scan size against the 270 budgeted, and 48% needs about 140 um2 less. Its
+  sign-off is OPEN on that goal alone, so the final revision's hand-off views are not signed
+  off. Besides the RTL (the stamp carried past the third pipeline stage, about 270 flops, and
+  160 port stamp flops; doc/plan.rst,
   Final revision), a count of the routed final partition (7_final of run top-final-held-1)
   shows three shares that the flow decides, none of them tried yet: 2,315 buffers (186.8 um2)
   that the timing-driven global placement adds on 1,825 nets driven by one-unit cells, where
@@ -278,6 +283,16 @@ build folder with `SIGNOFF_JOBS=4` on 15 cores, 2 h 35 min of it the base top's 
     when a profile write to partition 0 is followed within nine slots by another operation on
     that partition, which cannot happen because pipe 0 carries both and stays not ready until
     the write's response is queued, 13 slots after the write at the earliest.
+  Survivors of the draws on the final RTL reworked for area (run final-rtl-1, repeated in
+  final-signoff-3), besides kinds above:
+  - Four in the event counters' incrementer: a count bit (23 or 27) stuck in the run of ones or
+    in the next count, the run of ones stuck at 0 at bit 26, all of which change a counter only
+    after 2^23 events of one kind, which no run of the bench reaches; and one bit whose present
+    value is read from another counter, which held the same value in both counters throughout
+    every run.
+  - With the sweep stuck at 1 in the load condition of the subscriber bank bypass's selects,
+    the selects also load in slots that read no bank of that level and pick the banks' held
+    output there, and such a slot neither decides nor commits at that level.
 - Small repeats: the clock ECO's routing step repeats the shared ECO's, and its procedures
   that walk a clock net repeat the tree stage's. They were left, because merging them changes
   shared stage scripts, which would send the signed-off partition back through its flow. For
