@@ -114,6 +114,68 @@ stopped in its DRC once the rework had passed its bench, since that top is repla
 top-final-route-9
 -----------------
 
-``make gds LEVEL=wred_top REVISION=final`` at 12 threads on final-6's views and the base top of
-top-scan-enable-1. The first stage found no top net in a band where the final partition's
-obstructions grew (0 nets, 5 s).
+``make gds LEVEL=wred_top REVISION=final`` at 12 threads, at commit a9a8061, on final-6's views
+and the base top of top-scan-enable-1, in the build folder of make-signoff-6 with final-6's
+results copied in. Stage by stage:
+
+- First stage (final views, routes at the grown obstructions): no top net lies in a band where
+  the final partition's obstructions grew, so nothing was routed (5 s).
+- Shared ECO: hold -5.4 ps at one endpoint and one shift-mode hold miss on the extracted base
+  wiring; one hold buffer, then every signal net routed afresh, 0 violations (3,600 s).
+- Hold pass: on that wiring, setup -5.3 ps at five endpoints and hold -21.0 ps against the
+  margins at 293; five flavour changes and 24 hold buffers, every net routed again from the
+  same guides, 0 violations (2,842 s).
+- Scan enable (stage 6_5): hold +25.8 ps through the delay buffer inherited from the base top,
+  nothing to do (55 s).
+- Flavour passes 1,208 s, final stage 87 s, GDS 38 s.
+
+Flow's timing: setup +4.8 ps and hold +2.2 ps in func mode; in shift mode setup +4,514.0 ps and
+hold +1.0 ps. 17,104 cells of the top's own (16,946 in the base top), 2.0% SLVT.
+
+The recorded figures that the shift-mode constraints move (timed endpoints, exceptions) were
+renewed on this top by ``signoff run signoff/wred_top_final.toml --only
+constrained,exceptions,record --record`` (top-final-record-9): 26,581 timed endpoints and 4
+exceptions, as the base top's.
+
+make-signoff-7
+--------------
+
+``make signoff`` (``SIGNOFF_JOBS=4``) in a clean clone at commit f1fdc2b, on the build folder of
+make-signoff-6 with final-6 and top-final-route-9 in it; signoff 1.6d, with the specification's
+limits beside the checkout, so the lock check ran. Every stage of the four builds was up to
+date by content, so the run only judged them. It started at 06:22.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - notes
+   * - ``wred_partition``
+     - SIGNOFF PASS, 29 passed
+     - as signoff-5: setup +14.2 ps at SS, hold +1.9 ps at FF, 110.99 mW
+   * - ``wred_top``
+     - SIGNOFF PASS, 30 passed
+     - as top-signoff-7: setup +5.9 ps at SS, hold +4.4 ps at FF (func), +3.5 ps at FF (shift),
+       897.0 mW
+   * - ``wred_partition_final``
+     - SIGNOFF OPEN, 29 passed, open on goals (utilization 48.92%, on the pending list)
+     - as final-signoff-3: setup +24.6 ps, hold +1.3 ps, IR 1.21%, 109.8 mW, coverage 100% of
+       lines and 99.5% of branches; record passes on the renewed figures; mutants pass with the
+       survivors of final-rtl-1
+   * - ``wred_top_final``
+     - SIGNOFF OPEN, 30 passed, open on levels (the final partition's OPEN)
+     - setup +4.8 ps at SS (func); hold +20.0 ps at SS, +9.2 ps at TT, +2.6 ps at FF (func),
+       +18.4, +7.5 and +1.4 ps in shift mode; shift-mode setup +4,513.9 ps at SS; frozen pins,
+       pin order, outline and placement pass; routing, DRC (3,583 s), LVS, IR 0.52%, port
+       registers within 42.9 ps of the mean at SS (31.7 ps at TT, 28.9 ps at FF), clock-pin slew
+       49.2 ps at TT, 887.7 mW; record passes; mutants pass, and the two survivors of
+       final-rtl-1 in the stamp relation are caught by bc2afd7's cases
+
+Own checks, in the same run: scan shift through every chain of both levels of both revisions,
+four-state simulation of the RTL and the partition's netlist, and flat timing pass (base top:
+setup +5.9 ps at slow, hold +4.7 ps at fast, +7.5 ps across the partitions' edges; final top:
+setup +4.8 ps, hold +2.6 ps, +12.4 ps across the edges). The targets pass for the base revision
+and fail for the final one on the partition's utilization alone (48.9% against 48%). The run
+ended at 08:49 with ``sign-off runs without SIGNOFF PASS: wred_partition_final wred_top_final``
+and make's exit 2, as the pending list expects.

@@ -549,3 +549,24 @@ reach the stage that measures them.
      -
      - 1 corner-spacing violation
      - 439.78 x 360.72 um
+   * - `top-final-route-9 <final-6.rst>`_
+     - ``wred_top`` final revision
+     - the final top rebuilt on final-6's views (commit a9a8061): ECO, hold pass, 6_5, flavour
+       passes, final stage and GDS
+     - +4.8 (flow's extraction)
+     - 0
+     - +2.2 (flow), +1.0 in shift mode
+     - 0
+     - 0 router violations
+     - 439.78 x 360.72 um
+   * - `make-signoff-7 <final-6.rst>`_
+     - all
+     - ``make signoff`` at commit f1fdc2b: base partition and base top PASS, final partition OPEN
+       on utilization, final top OPEN on levels
+     - +4.8 (final top)
+     - 0
+     - +2.6 (FF), +1.4 (FF, shift), final top
+     - 0
+     - clean
+     - 439.78 x 360.72 um
+
